@@ -4,9 +4,10 @@ Karri-CMP design review
 The plan of Karri-CMP was reviewed before any design work. The reviewers had
 only the requirements and the plan, and had no part in writing it. Each worked
 concrete cases through the plan step by step, recomputed its budgets, and
-reported only faults that a failing case could show. Ten faults were shown.
-Each fix is now in the Karri-CMP specification, under the section named in the
-table, and each has a testbench run or a sign-off run that covers it.
+reported only faults that a failing case could show. Ten faults were shown,
+and a second reading of the plan, done the same way, added four more (11 to
+14). Each fix is now in the Karri-CMP specification, under the section named
+in the table, and each has a testbench run or a sign-off run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +141,54 @@ table, and each has a testbench run or a sign-off run that covers it.
        delay cell is budgeted on each macro input.
      - sign-off hold at every macro input at the slow and fast corners after
        the clock tree
+   * - 11
+     - Lane 0's descriptor FIFO is empty when ``out_ready`` falls at row 112.
+       Rows 112 to 126 take 15 entries and row 127, truncated, takes the
+       kept sixteenth. The next frame follows at once, and its row 0 is due
+       to close "in that last entry", which is in use. The push either wraps
+       the FIFO and loses 16 descriptors or overwrites row 127's record.
+     - high
+     - *Overflow.* A row needs a free entry for its first word. A frame
+       whose first word finds all 16 entries in use is skipped whole, with
+       no word and no descriptor, and the sticky overflow bit is set.
+     - ``+test=stall`` (a stall across two frame starts)
+   * - 12
+     - The plan clears both sides of the ring handshake on either reset.
+       A ring reset alone clears the request toggle at once, while the core
+       sees the toggle and the reset through separate synchronizers, so it
+       can take a new request with cleared fields. Cleared on the core side
+       instead, a write strobe can be cut at the clock edge while the held
+       write data is cleared, and a register is left partly written.
+     - high
+     - *Resets.* Only the core reset clears the handshake. A ring reset
+       clears the node's frame logic, and the node takes no new access until
+       the acknowledge matches its request.
+     - ``+test=ringreset`` (a ring reset at every slot of a write)
+   * - 13
+     - An enable takes effect at the lane's next frame start. When the
+       sensor has stopped after a complete frame, no frame start comes, the
+       lanes stay enabled and every write of the reciprocals is refused.
+       Read the other way (enable low and lane empty), a lane cleared in
+       mid-frame counts as empty in a gap between rows, closes its gate and
+       loses the rest of the frame.
+     - medium
+     - *Lane enable and isolation.* A lane between frames stops at once, a
+       lane is empty only outside a frame, and the protected registers look
+       at the enable bits as written and at the empty flags.
+     - ``+test=reconfig``
+   * - 14
+     - The host writes 0xF to the lane enables of the second node in a ring.
+       The first node's ring reset falls after 20 data bits, its ``ring_out``
+       goes low, and the second node executes a write of 0 that disables
+       every lane. A node released from reset in mid-frame can take a data
+       bit for a start bit and decode a false access.
+     - high
+     - *Register ring.* A CRC-8 over the direction, address and data, and a
+       stop slot of 1, and a write is issued only when both are right.
+       *Resets.* A node takes no frame after its reset until it has seen 64
+       zeros in a row, more than any frame holds.
+     - ``+test=damaged`` (frames cut short at every slot, flipped bits, a
+       release in mid-frame)
 
 One finding was noted that is not a fault. Partial-load power is about half
 of full load plus half of the idle fraction, so idle power is aimed at 10% of

@@ -250,9 +250,21 @@ own domain. When ``test_mode`` is high, each pin drives its reset directly.
   second rising edge of ``ring_clk``, and the third is the first at which it
   samples ``ring_in``. During a ring reset ``ring_out`` is low and ``ring_in``
   is ignored. The core keeps coding.
-* The configuration handshake between the two domains is cleared by either
-  reset. Each side of it has its own reset synchronizer, fed by both pins, so
-  that no access is replayed or invented when one domain alone is reset.
+* Arming after a ring reset. A node that leaves reset may find a frame
+  passing. Until it has sampled ``ring_in`` low in 64 consecutive cycles it
+  takes no frame and keeps ``ring_out`` low. No frame holds more than 62
+  zeros in a row (slots 1 to 62; slot 63 is 1), so a node never arms inside a
+  frame and never takes a data bit for a start bit. The host keeps
+  ``ring_in`` low for at least 70 ring cycles after it releases
+  ``ring_rst_n``, plus one cycle for each node in the ring before the last.
+* The configuration handshake between the two domains is cleared by the core
+  reset only, through a synchronizer of its own in each domain: the request
+  toggle, the held direction, address and write data on the ring side, and
+  the acknowledge toggle, status and read data on the core side. A ring reset
+  alone leaves the handshake as it is, so that an access already issued
+  completes in the core with the data it was issued with, and no access is
+  invented or cut. It clears only the node's frame logic. The node takes no
+  new access until the synchronized acknowledge matches its request.
 * The ring node watches a copy of the core reset, synchronized into the ring
   domain. An access that arrives while that copy is asserted is answered with
   status 3 (core in reset) and does not reach the core. An access that is in
@@ -355,6 +367,12 @@ entry is kept for a truncated row.
 * After a truncation the lane writes nothing more until the frame ends. It
   keeps accepting and counting the frame's pixels, and codes again from the
   next frame start.
+* A row needs a free entry for its first word, so a closed row never lands on
+  an entry in use. If a stalled link still holds all 16 entries when the
+  first word of the next frame falls due, that row is truncated with no word
+  written, and so the whole frame is skipped: no word, no descriptor, and the
+  sticky overflow bit is set. The 16 descriptors already queued, the kept
+  truncated row among them, are sent once the link resumes.
 * Every descriptor carries its start address, so no orphaned word is ever
   sent.
 
@@ -452,12 +470,26 @@ The rows that it has in flight and in its bank are still coded and sent.
 
 A lane is empty when it is not inside a frame, no stage of its pipeline holds
 a valid pixel, its packer is flushed, its descriptor FIFO is empty and its bank
-is drained. A lane that is disabled and empty has its unit clock gate closed
-and its outputs to the shared units held at zero by a registered isolation
-enable. Setting the enable opens the gate and releases the isolation within
-two cycles of the write. A sof that reaches the lane in those two cycles may
-or may not start a frame, so the host should enable a lane before its frame
-starts.
+is drained. Inside a frame means from the sof that starts it to its last
+pixel, so a lane is never empty in the gap between two rows of a frame.
+
+The lane's unit clock gate is open while the lane is not empty, or while it
+is enabled and a pixel is on its port or in its input register. An empty
+lane that sees no pixel has its unit gate closed, enabled or not, and its
+outputs to the shared units held at zero by the registered isolation enable
+that drives the gate. The input register (L0) runs on the free clock, so the
+first pixel of a frame is taken while the gate opens: a pixel on the port
+opens the gate for the next cycle, in which the pixel moves from L0 into L1.
+Setting the enable releases the lane within two cycles of the write. A sof
+that reaches the lane in those two cycles may or may not start a frame, so
+the host should enable a lane before its frame starts.
+
+A lane that is disabled and empty takes no pixel into L0. A disabled lane
+that still drains takes them into L0, and the framer drops them.
+The configuration registers that need every lane disabled (see the register
+map) look at the enable bits as written and at the empty flags, so the host
+can write them as soon as it has cleared the enables and the frames in
+flight have drained, even if no pixel arrives afterwards.
 
 Register ring
 -------------
@@ -467,7 +499,7 @@ The register ring runs on ``ring_clk``. It is bit-serial and daisy-chained:
 instance. The node delays every bit by one ``ring_clk`` cycle and changes only
 the fields below. While no frame passes, the line is low.
 
-A ring frame has 63 bit slots:
+A ring frame has 72 bit slots:
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +529,13 @@ A ring frame has 63 bit slots:
      - data
      - most significant bit first
    * - 55 to 62
-     - gap B; slots 61 and 62 carry the status of every access
+     - check
+     - most significant bit first
+   * - 63
+     - stop, 1
+     -
+   * - 64 to 71
+     - gap B; slots 70 and 71 carry the status of every access
      - most significant bit first
 
 A node decrements the hop count as it passes. The node that receives a hop
@@ -506,7 +544,25 @@ that receives done set only decrements the hop count and passes the frame on.
 The sender sends zeros in the gaps and, for a read, in the data slots. The
 executing node replaces the data of a read with the register's value and
 writes the status into the status slots. A new frame may start in the slot
-after slot 62.
+after slot 71.
+
+The check is a CRC-8 with the polynomial x^8 + x^2 + x + 1, the initial value
+0xFF, no reflection and no final inversion, over the 41 bits of slots 6 to 14
+and 23 to 54 in the order in which they are sent, as the sender sends them
+(zeros in the data slots of a read). A node that feeds slots 6 to 14 and 23
+to 62 of an intact frame into such a register, starting from 0xFF, ends with
+0. The hop count and done are left out, because every node changes them.
+
+A frame is intact at the executing node when its check ends at 0 there and
+slot 63 is 1. A node in reset, or one that has not armed since its reset,
+sends zeros, so a frame that an upstream node cut short is never intact
+downstream: its stop slot is 0. A write is issued to the core only once the
+stop slot has arrived and only if the frame is intact, so a damaged frame
+writes nothing. A read is issued after its address, as it changes nothing.
+The final status of a frame that was not intact at its executing node is 0,
+for a read as well, whose data the host then discards. Done, the data and
+slots 21 and 22 come back as for an intact frame, and the check and stop
+slots as sent.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +570,8 @@ after slot 62.
    * - Status
      - Meaning
    * - 0
-     - no node executed the access
+     - no node executed the access: the hop count passed every node, or the
+       frame was not intact at its executing node
    * - 1
      - done
    * - 2
@@ -528,19 +585,24 @@ Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
 The configuration registers live in the core domain. The node issues an access
-after the address slots of a read, or after the data slots of a write. It
-holds the address, the direction and the write data, and flips a request
-toggle, which reaches the core through a two-flop synchronizer. The core
-executes the access in one cycle and returns the status and read data the
-same way, held and qualified by an acknowledge toggle. At the nominal clocks
-the acknowledge reaches the node two ring cycles after the issue point,
-because the request crossing and the access take at most four core cycles,
-less than one ring cycle. RTL simulation shows the same. Each gap of 8 slots
-therefore leaves a margin of four ring cycles. If no acknowledge has arrived
-by the first status slot, the status is 3. A core reset clears the held read
-data, so a read whose data slots pass while the core is in reset carries
-status 3 in slots 61 and 62, and its data is undefined. The host takes the
-status in slots 61 and 62 as final.
+after the address slots of a read, or after the stop slot of an intact write.
+It holds the address, the direction and the write data, and flips a request
+toggle, which reaches the core through a two-flop synchronizer. The held
+fields change only when the node takes a new access, which it does only once
+the synchronized acknowledge matches its request. The core executes the
+access in one cycle and returns the status and read data the same way, held
+and qualified by an acknowledge toggle. At the nominal clocks the
+acknowledge reaches the node two ring cycles after the issue point, because
+the request crossing and the access take at most four core cycles, less than
+one ring cycle. RTL simulation shows the same. Gap A leaves six slots between
+the issue of a read and its status, and six slots lie between the stop slot
+and the status of a write, so each leaves a margin of four ring cycles. If no
+acknowledge has arrived by the first status slot, the status is 3. An access
+that reaches the node while an older request is still unanswered is not
+taken, and is answered with status 3 as well. A core reset clears the held
+read data, so a read during which the node sees the core in reset, at any
+point from slot 5 to slot 70, carries status 3 in slots 70 and 71, and its
+data is undefined. The host takes the status in slots 70 and 71 as final.
 
 Register map
 ------------
@@ -681,9 +743,11 @@ Every register group sits behind the ``clock_gate`` wrapper
 (``sg13g2_slgcp_1``, with ``scan_en`` as the test enable), in two levels: one
 unit gate for each lane and each shared unit, and group gates beneath them
 (stage data on the stage valid, each context on its write enable,
-configuration on its write strobe). A lane's stage valid and sof flops sit on
-the lane's unit gate, so that a stage never holds a stale valid when traffic
-stops. The pixel input registers are gated by the raw ``pixN_valid``.
+configuration on its write strobe). A lane's stage valid and sof flops from L1
+on sit on the lane's unit gate, so that a stage never holds a stale valid when
+traffic stops. The input register's valid and sof flops run on the free clock
+and take a new value every cycle; its pixel and class flops are gated by the
+raw ``pixN_valid`` on the free clock.
 
 All flops become scan flops in the flow. Chains stay within one clock domain,
 hold at most about 600 flops each, and never end on a synchronizer's first

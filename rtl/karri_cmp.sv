@@ -40,10 +40,8 @@ module karri_cmp #(
   // Resets
   logic core_rst_n;
   logic ring_node_rst_n;
-  logic both_rst_n;
-  logic core_hs_rst_n;
-  logic ring_hs_rst_n;
   logic core_rst_seen_n;
+  logic ring_hs_rst_n;
 
   // Pixel buses by lane
   logic [3:0]  pix_valid;
@@ -103,8 +101,6 @@ module karri_cmp #(
   logic [31:0] ack_rdata;
 
   // Synchronize the resets
-  assign both_rst_n = rst_n & ring_rst_n;
-
   reset_sync core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
@@ -119,25 +115,20 @@ module karri_cmp #(
     .rst_n_out   (ring_node_rst_n)
   );
 
-  reset_sync core_handshake_reset (
-    .clk         (clk),
-    .async_rst_n (both_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_out   (core_hs_rst_n)
-  );
-
-  reset_sync ring_handshake_reset (
-    .clk         (ring_clk),
-    .async_rst_n (both_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_out   (ring_hs_rst_n)
-  );
-
   reset_sync core_reset_seen (
     .clk         (ring_clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
     .rst_n_out   (core_rst_seen_n)
+  );
+
+  // Clear the ring side of the configuration handshake from the core reset
+  // only. A ring reset must not touch a request that the core may be executing.
+  reset_sync ring_handshake_reset (
+    .clk         (ring_clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (ring_hs_rst_n)
   );
 
   // Collect the pixel ports
@@ -267,7 +258,7 @@ module karri_cmp #(
   ) config_regs_inst (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .core_hs_rst_n   (core_hs_rst_n),
+    .core_hs_rst_n   (core_rst_n),
     .scan_en         (scan_en),
     .req_toggle      (req_toggle),
     .req_write       (req_write),

@@ -48,8 +48,18 @@ package karri_pkg;
   localparam int SLOT_READ_STATUS = 21;
   localparam int SLOT_DATA_FIRST = 23;
   localparam int SLOT_DATA_LAST = 54;
-  localparam int SLOT_STATUS = 61;
-  localparam int SLOT_LAST = 62;
+  localparam int SLOT_CHECK_FIRST = 55;
+  localparam int SLOT_CHECK_LAST = 62;
+  localparam int SLOT_STOP = 63;
+  localparam int SLOT_STATUS = 70;
+  localparam int SLOT_LAST = 71;
+
+  // Ring frame check: CRC-8, x^8 + x^2 + x + 1, from 0xFF
+  localparam logic [7:0] CHECK_POLY = 8'h07;
+  localparam logic [7:0] CHECK_SEED = 8'hFF;
+
+  // Zeros a node must see on ring_in after its reset before it takes a frame
+  localparam int ARM_ZEROS = 64;
 
   // Access status
   localparam logic [1:0] STATUS_NONE = 2'd0;

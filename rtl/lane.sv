@@ -39,6 +39,8 @@ module lane #(
 
   logic        unit_enable;
   logic        unit_enable_next;
+  logic        lane_open;
+  logic        frame_done;
   logic        lane_clk;
   logic        status_clk;
   logic        status_enable;
@@ -99,9 +101,19 @@ module lane #(
   logic [8:0]  fifo_row_words;
   logic        empty_next;
 
-  // Open the unit gate while the lane is enabled or still busy.
-  // The same register isolates the outputs to the shared units.
-  assign unit_enable_next = cfg_enable | ~empty;
+  // Open the unit gate while the lane is busy, or while it is enabled and a
+  // pixel is on the port or in the input register. An enabled lane with no
+  // pixel and nothing in flight stops its clock. empty_next is taken rather
+  // than the empty register, so that the gate stays open in the cycle in
+  // which a pixel moves from L0 into L1, before empty has fallen.
+  // A cleared enable also opens the gate until the framer has forgotten the
+  // last complete frame, so that a pixel after a later enable is not taken as
+  // a missing sof. The same register isolates the outputs to the shared units.
+  assign unit_enable_next = ~empty_next | (cfg_enable & (pix_valid | valid_l0)) | (~cfg_enable & frame_done);
+
+  // The input register takes pixels while the lane is enabled or still inside
+  // a frame
+  assign lane_open = cfg_enable | ~empty_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,10 +132,10 @@ module lane #(
 
   // L0 input register
   lane_input input_stage (
-    .clk          (lane_clk),
+    .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .open_next    (unit_enable_next),
+    .open         (lane_open),
     .pix_valid    (pix_valid),
     .pix_sof      (pix_sof),
     .pix_class    (pix_class),
@@ -150,6 +162,7 @@ module lane #(
     .last          (last_l1),
     .top           (top_l1),
     .in_frame      (in_frame),
+    .frame_done    (frame_done),
     .sof_error_hit (sof_error_hit)
   );
 

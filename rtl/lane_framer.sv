@@ -15,13 +15,13 @@ module lane_framer (
   output logic       last,
   output logic       top,
   output logic       in_frame,
+  output logic       frame_done,
   output logic       sof_error_hit
 );
 
   localparam logic [7:0] LAST_COLUMN = 8'd255;
   localparam logic [6:0] LAST_ROW = 7'd127;
 
-  logic       frame_done;
   logic [7:0] next_column;
   logic [6:0] next_row;
   logic       start;

@@ -4,7 +4,7 @@ module lane_input (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        open_next,
+  input  logic        open,
   input  logic        pix_valid,
   input  logic        pix_sof,
   input  logic [2:0]  pix_class,
@@ -17,16 +17,17 @@ module lane_input (
 
   logic data_clk;
 
-  // Take the flags only while the unit gate stays open.
-  // A pixel captured on the last edge before the gate closes would otherwise
-  // be taken as new when the gate opens again.
+  // The input register runs on the free clock, so that the first pixel after
+  // an idle spell is taken while the lane's unit gate opens. The flags take a
+  // new value every cycle, so none is left stale when the gate closes, and a
+  // lane that is closed to pixels (disabled and empty) takes none.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
       sof <= 1'b0;
     end else begin
-      valid <= pix_valid & open_next;
-      sof <= pix_valid & pix_sof & open_next;
+      valid <= pix_valid & open;
+      sof <= pix_valid & pix_sof & open;
     end
   end
 
