@@ -89,7 +89,15 @@ write counts against a sof is given in `Where requests meet`_.
 
 Note that a lane stays inside its frame, and is never empty, until its source
 sends the rest of the frame or a new sof. A protected register can't be
-written until then.
+written until then. Once every enable bit is clear and every lane is empty,
+the protected registers can be written at once, and no further pixel is
+needed to settle the enable or the empty bits.
+
+A lane that is empty and sees no pixel stops its clock and holds its outputs
+to the shared units at zero, whether its enable is set or not. You do not see
+this at the ports. The input register runs on the free clock, so the first
+pixel after an idle spell is taken at the edge that samples it, and the lane's
+clock starts in the next cycle.
 
 Reset
 ~~~~~
@@ -99,8 +107,8 @@ edge of ``clk`` after ``rst_n`` rises as edge 1, the core leaves reset at edge
 2, and edge 3 is the first edge at which it acts.
 
 A core reset clears the lanes, the banks, the descriptors, the output FIFO and
-every register, so every lane comes back disabled with its input register
-gated off. After a reset a lane takes pixels only once ``CTRL`` has been
+every register, so every lane comes back disabled and empty, and takes no
+pixel. After a reset a lane takes pixels only once ``CTRL`` has been
 written and the lane's next sof has arrived. The exponents restart at 0 and
 the frame numbers at 0.
 
@@ -201,23 +209,28 @@ line is low between frames.
 Frame timing
 ~~~~~~~~~~~~
 
-A frame takes 63 ``ring_clk`` cycles (3.15 us), and the next frame may start
-in the cycle right after slot 62. No idle cycle is needed between frames.
+A frame takes 72 ``ring_clk`` cycles (3.6 us), and the next frame may start
+in the cycle right after slot 71. No idle cycle is needed between frames.
 
 The node executes a frame that reaches it with hop count 0 and done clear.
 Its *issue point* is the ``ring_clk`` edge that samples slot 14 of a read or
-slot 54 of a write. From the issue point the request crosses to the core,
-which executes it in one ``clk`` cycle, and the answer crosses back. The
-answer is in place before the node sends slot 21 of a read or slot 61 of a
-write. So when you see status 1 the access has been executed, and an access
-in the next frame, even a read of the register just written, sees its effect.
+slot 63 (the stop slot) of a write. A write is issued only if the frame is
+intact at the node, that is, its check ends at 0 and its stop slot is 1. A
+read is issued before its check has arrived, because it changes nothing. From
+the issue point the request crosses to the core, which executes it in one
+``clk`` cycle, and the answer crosses back. The answer is in place before the
+node sends slot 21 of a read or slot 70 of a write. So when you see status 1
+in slots 70 and 71 the access has been executed, and an access in the next
+frame, even a read of the register just written, sees its effect.
 
 What you see
 ~~~~~~~~~~~~
 
 Every node decrements the hop count as the frame passes, the executing node
 included. The hop count that returns to you is therefore the one you sent
-less the number of nodes passed, modulo 16.
+less the number of nodes passed, modulo 16. The check and the stop slot
+return as you sent them, so the returned check does not cover the data of a
+read.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +240,7 @@ less the number of nodes passed, modulo 16.
      - done
      - Data slots
      - Slots 21 and 22
-     - Slots 61 and 62
+     - Slots 70 and 71
    * - read executed
      - 1
      - register value
@@ -258,15 +271,33 @@ less the number of nodes passed, modulo 16.
      - as sent
      - 0
      - 3
+   * - read, frame not intact
+     - 1
+     - as for an intact read
+     - as for an intact read
+     - 0
+   * - write, frame not intact
+     - 1
+     - as sent
+     - 0
+     - 0
    * - no node executed the frame
      - 0
      - as sent
      - 0
      - 0
 
-A frame that is on the line while this node is in ring reset is lost. The
-node drives ``ring_out`` low from the assertion of ``ring_rst_n``, so the
-next node sees the rest of the frame as zeros, and its answer means nothing.
+The node sets done at slot 5, before the check has arrived, and answers a read
+in slots 21 and 22 as usual. A frame that is not intact shows 0 in slots 70
+and 71 in every case, a core reset included. Discard the data of such a read,
+and send the access again.
+
+A frame that is on the line while this node is in ring reset is cut. The node
+drives ``ring_out`` low from the assertion of ``ring_rst_n``, so the next node
+and you see the rest of the frame as zeros, and its status is lost. A frame
+cut upstream of its executing node arrives there with its stop slot at 0, so
+it is not intact and a write in it is not executed. A write that this node
+issued before its own ring reset is still executed (see `Ring reset`_).
 
 Ring reset
 ~~~~~~~~~~
@@ -274,13 +305,24 @@ Ring reset
 While ``ring_rst_n`` is low, ``ring_out`` is low and ``ring_in`` is ignored.
 Counting from the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises
 as edge 1, the node leaves reset at edge 2, and edge 3 is the first edge that
-samples ``ring_in``. Keep ``ring_in`` low from the assertion of the reset until
-then, because a 1 sampled at edge 3 or later is taken as the start of a frame.
-A frame may start at edge 3.
+samples ``ring_in``. The node must then arm before it takes a frame. Until it
+has sampled ``ring_in`` low at 64 consecutive edges, it keeps ``ring_out``
+low, and a 1 on ``ring_in`` starts the count again. With ``ring_in`` low from
+edge 3, the node arms at edge 66, and edge 67 is the first that can sample a
+start bit. A frame sent earlier is dropped whole and nothing of it returns.
+Keep ``ring_in`` low for at least 70 ``ring_clk`` cycles after you release
+``ring_rst_n``, plus one cycle for each node in the ring before the last.
 
-A ring reset alone leaves the core coding and every register unchanged. It
-also clears both sides of the request handshake, so no access is repeated or
-made up afterwards.
+No frame holds more than 62 zeros in a row, so a node that leaves reset while
+a frame passes never arms inside that frame.
+
+A ring reset alone clears only the node's frame logic. The core keeps coding,
+and the registers and the request handshake to the core are left as they are.
+An access issued before the reset therefore completes in the core with the
+address and data it was issued with, and no access is repeated or made up.
+The frame that carried it is cut, so its status is lost. After a ring reset
+during an access, read the register back to learn whether a write took
+effect.
 
 Registers
 ---------
@@ -428,8 +470,7 @@ either outcome is correct, and a testbench must accept both.
      - a beat written by the merger and a beat leaving in one cycle
      - Both take effect. The merger never writes a full FIFO.
    * - ring access and core reset, before
-     - ``rst_n`` falls after the ``ring_clk`` edge that samples the access's
-       first status slot (slot 21 of a read, slot 61 of a write)
+     - ``rst_n`` falls after the ``ring_clk`` edge that samples slot 70
      - The status stands (1 or 2). The reset then clears what a write
        changed.
    * - ring access and core reset, during
@@ -439,10 +480,12 @@ either outcome is correct, and a testbench must accept both.
      - Status 3. The core never sees the access.
    * - ring access and core reset, in flight
      - ``rst_n`` falls after the issue point and before the edge that
-       samples the first status slot
-     - Status 3. The reset clears both sides of the handshake, so the access
-       is never executed after the reset, and a write executed just before
-       it is cleared by it. If ``rst_n`` falls at that edge, the order is free
+       samples slot 70
+     - Status 3 in slots 70 and 71. A read may still show 1 or 2 in slots 21
+       and 22. Discard its data. The core reset clears the handshake in both
+       domains, so the access is never executed after the reset, and a write
+       executed just before it is cleared by it. If
+       ``rst_n`` falls at the edge that samples slot 70, the order is free
        (status 1 or 2, or 3).
    * - ring access and core reset, after
      - slot 5 sampled at the third ``ring_clk`` edge after ``rst_n`` rises
@@ -451,9 +494,10 @@ either outcome is correct, and a testbench must accept both.
        before the ring node stops answering status 3.
    * - ring reset alone
      - an access in flight
-     - The frame is cut and its answer is lost. A write that reached the
-       core before the reset may have been executed, and none is executed
-       after it. Read the register back.
+     - The frame is cut and its status is lost. A write whose issue point (the
+       edge that samples slot 63) came before ``ring_rst_n`` fell is
+       executed, and a write cut before it is not. If ``ring_rst_n`` falls at
+       that edge, the order is free. Read the register back.
    * - ring reset alone
      - pixels and the stream
      - No effect. The core keeps coding and sending.
@@ -474,7 +518,7 @@ either outcome is correct, and a testbench must accept both.
      - a lane starts a frame
      - Cannot meet. An accepted protected write needs every enable clear,
        and a disabled lane starts no frame. The ``CTRL`` write that cleared
-       the last enable came at least one ring frame (63 ``ring_clk`` cycles)
+       the last enable came at least one ring frame (72 ``ring_clk`` cycles)
        earlier, by which time every lane bit has settled.
    * - ``CTRL`` write and sof
      - a sof sampled near the edge at which ``CTRL`` takes the written value
@@ -482,7 +526,7 @@ either outcome is correct, and a testbench must accept both.
        at the second edge after it or later sees the new one. For a sof
        sampled at that edge or the next, the order is free.
        Seen from the ring, a sof sampled before the issue point sees the old
-       enable, and a sof sampled after the node sends slot 61 sees the new
+       enable, and a sof sampled after the node sends slot 70 sees the new
        one.
    * - ``CTRL`` write and a lane inside a frame
      - the enable is cleared while the lane is coding
