@@ -38,7 +38,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=golden", "+test=burst", "+test=budget",
-                 "+test=overflow", "+test=sof", "+test=disable", "+test=reset", "+test=ring", "+test=rate"]
+                 "+test=overflow,stall", "+test=sof", "+test=disable,reconfig", "+test=reset,ringreset",
+                 "+test=ring,damaged", "+test=rate"]
   },
   "spec": "doc/specification.rst",
   "model": "model/karri_model.py",

@@ -371,7 +371,7 @@ entry is kept for a truncated row.
   an entry in use. If a stalled link still holds all 16 entries when the
   first word of the next frame falls due, that row is truncated with no word
   written, and so the whole frame is skipped: no word, no descriptor, and the
-  sticky overflow bit is set. The 16 descriptors already queued, the kept
+  sticky overflow bit is set. The skipped frame still takes a frame number. The 16 descriptors already queued, the kept
   truncated row among them, are sent once the link resumes.
 * Every descriptor carries its start address, so no orphaned word is ever
   sent.

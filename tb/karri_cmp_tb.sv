@@ -55,6 +55,8 @@ module karri_cmp_tb;
   logic         exact_rate = 1'b0;
 
   string test_name = "workload";
+  string run_list [$];
+  int    run_index = 0;
   int    errors = 0;
   int    seed = 1;
   int    ready_mode = READY_HIGH;
@@ -309,6 +311,21 @@ module karri_cmp_tb;
   // Bring both domains out of reset
   task automatic start_up();
     logic [31:0] id;
+    reset_images();
+    scoreboard.clear_counts();
+    allow_truncation = 1'b0;
+    exact_rate = 1'b0;
+    golden_active = 1'b0;
+    ready_mode = READY_HIGH;
+    stop_lanes = 0;
+    pix_valid = 4'b0;
+    pix_sof = 4'b0;
+    for (int n = 0; n < 4; n++) begin
+      drive_position[n] = 0;
+      drive_frame[n] = -1;
+      sof_cycle[n].delete();
+      frame_pixel_count[n].delete();
+    end
     // Hold both resets high for a few cycles first. Verilator starts every
     // flop at a random value and acts on an asynchronous reset only at its
     // edge, so the reset synchronizers must load ones before the pins fall.
@@ -386,6 +403,10 @@ module karri_cmp_tb;
              ring.frames_sent);
     if (scoreboard.packets_checked < expected_packets)
       fail($sformatf("only %0d packets checked, %0d expected", scoreboard.packets_checked, expected_packets));
+    if (run_index < run_list.size() - 1) begin
+      $display("[%0t] %s: run done, %0d errors so far", $time, test_name, total_errors());
+      return;
+    end
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -927,8 +948,8 @@ module karri_cmp_tb;
     ring_rst_n = 1'b0;
     repeat (2)
       @(negedge ring_clk);
-    ring.post(1'b1, CTRL, 32'h0, 4'd0, 1'b0, 1'b0);
-    repeat (cycles + 64)
+    ring.post(1'b1, CTRL, 32'h0, 4'd0, 1'b0, 1'b0, 72, -1, 1'b1);
+    repeat (cycles + 72)
       @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (2)
@@ -940,7 +961,7 @@ module karri_cmp_tb;
     logic [31:0] back;
     bit executed;
     ring.post(write, address, data);
-    while (ring.tx_slot != (write ? 54 : 14))
+    while (ring.tx_slot != (write ? 63 : 14))
       @(negedge ring_clk);
     rst_n = 1'b1;
     ring.collect(status, back, executed);
@@ -1036,7 +1057,7 @@ module karri_cmp_tb;
     ring.post(1'b0, CTRL, 32'h0);
     ring.collect(status, back, executed);
     if (status != 2'd1 || back != 32'hF)
-      fail($sformatf("read in the first ring cycle after ring reset: status %0d data %h", status, back));
+      fail($sformatf("first read after the ring reset: status %0d data %h", status, back));
     check_status(16'h000F, 16'h000F, "after the ring reset");
 
     // Ring reset after an even number of accesses
@@ -1046,7 +1067,7 @@ module karri_cmp_tb;
     ring.post(1'b0, CTRL, 32'h0);
     ring.collect(status, back, executed);
     if (status != 2'd1 || back != 32'hF)
-      fail($sformatf("read in the first ring cycle after ring reset: status %0d data %h", status, back));
+      fail($sformatf("first read after the ring reset: status %0d data %h", status, back));
     check_register(RATE);
     while (lanes_done < 4)
       @(negedge clk);
@@ -1056,7 +1077,7 @@ module karri_cmp_tb;
     // Core reset with a write in flight
     $display("[%0t] reset: core reset with a write in flight", $time);
     ring.post(1'b1, CTRL, 32'h5);
-    while (ring.tx_slot != 55)
+    while (ring.tx_slot != 64)
       @(negedge ring_clk);
     @(posedge ring_clk);
     #1;
@@ -1073,11 +1094,11 @@ module karri_cmp_tb;
     check_register(CTRL);
     check_register(CTRL);
 
-    // Cut a write by a ring reset one nanosecond after its issue point. The
-    // request cannot have reached the core, so CTRL must keep its value.
+    // Cut a write by a ring reset in gap B, two slots after its stop slot.
+    // The ring reset leaves the handshake alone, so the write must complete.
     $display("[%0t] reset: ring reset just after a write was issued", $time);
     ring.post(1'b1, CTRL, 32'hA, 4'd0, 1'b0, 1'b0);
-    while (ring.tx_slot != 55)
+    while (ring.tx_slot != 66)
       @(ring.tx_slot);
     @(posedge ring_clk);
     #1;
@@ -1085,6 +1106,7 @@ module karri_cmp_tb;
     repeat (20)
       @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    image_write(CTRL, 32'hA);
     repeat (2)
       @(posedge ring_clk);
     check_register(CTRL);
@@ -1095,7 +1117,7 @@ module karri_cmp_tb;
     // reset before the request could have crossed.
     $display("[%0t] reset: short core reset just after a write was issued", $time);
     ring.post(1'b1, CTRL, 32'hA);
-    while (ring.tx_slot != 55)
+    while (ring.tx_slot != 64)
       @(ring.tx_slot);
     @(posedge ring_clk);
     #1;
@@ -1118,14 +1140,14 @@ module karri_cmp_tb;
       repeat (4)
         @(negedge ring_clk);
       ring.post(1'b1, RATE, 32'h0850_0000 | 32'(k + 1));
-      #(10.37 + 210.0 * k);
+      #(10.37 + 250.0 * k);
       rst_n = 1'b1;
       ring.collect(status, back, executed);
       if (status == 2'd1) begin
         image_write(RATE, 32'h0850_0000 | 32'(k + 1));
         answered++;
       end else if (status != 2'd3) begin
-        fail($sformatf("write with the release %0d ns after it was queued: status %0d", 210 * k + 10, status));
+        fail($sformatf("write with the release %0d ns after it was queued: status %0d", 250 * k + 10, status));
       end
       check_register(RATE);
       check_register(RATE);
@@ -1353,19 +1375,551 @@ module karri_cmp_tb;
     finish_run(4 * 128);
   endtask
 
+  // Wait until the host has nothing to send and its idle after a reset is over
+  task automatic wait_ring_idle();
+    while (ring.tx_queue.size() != 0 || ring.tx_slot >= 0 || ring.idle_left > 0)
+      @(negedge ring_clk);
+  endtask
+
+  // Stall the link from row 112 of a frame once every queue is empty
+  task automatic stall_link(int frame);
+    int index;
+    wait_position(0, frame, 112);
+    wait_cycles(200);
+    for (int n = 0; n < 4; n++) begin
+      index = scoreboard.last_packet(n);
+      if (index < 0 || scoreboard.packet_log[index].frame != frame || scoreboard.packet_log[index].row != 111)
+        fail($sformatf("lane %0d has not sent row 111 of frame %0d when the link stalls", n, frame));
+    end
+    ready_mode = READY_LOW;
+    $display("[%0t] stall: link stalled in row 112 of frame %0d", $time, frame);
+  endtask
+
+  // Check a stalled frame: rows 112 to 127 queued, row 127 complete but truncated
+  task automatic check_stalled_frame(int frame, longint resume_cycle);
+    int index;
+    int queued_words;
+    for (int n = 0; n < 4; n++) begin
+      if (scoreboard.frame_packets(n, frame) != 128)
+        fail($sformatf("lane %0d sent %0d rows of frame %0d, 128 expected", n, scoreboard.frame_packets(n, frame),
+                       frame));
+      queued_words = 0;
+      for (int y = 0; y < 128; y++) begin
+        index = scoreboard.packet_index(n, frame, y);
+        if (index < 0)
+          continue;
+        if (y >= 112) begin
+          queued_words += scoreboard.packet_log[index].length;
+          if (scoreboard.packet_log[index].cycle < resume_cycle)
+            fail($sformatf("lane %0d frame %0d row %0d sent while the link was stalled", n, frame, y));
+        end
+        if (y < 127 && scoreboard.packet_log[index].truncated)
+          fail($sformatf("lane %0d frame %0d row %0d truncated", n, frame, y));
+        if (y == 127 && !(scoreboard.packet_log[index].truncated
+                          && scoreboard.packet_log[index].length == scoreboard.packet_log[index].coded_words))
+          fail($sformatf("lane %0d frame %0d row 127: truncated %0d, %0d of %0d words; a complete row in the kept entry expected",
+                         n, frame, scoreboard.packet_log[index].truncated, scoreboard.packet_log[index].length,
+                         scoreboard.packet_log[index].coded_words));
+        // Rows of 14 words or less could leave through the output FIFO
+        if (y == 112 && scoreboard.packet_log[index].length <= 14)
+          fail($sformatf("lane %0d frame %0d row 112 has only %0d words, the case needs more than 14", n, frame,
+                         scoreboard.packet_log[index].length));
+      end
+      if (queued_words > 512)
+        fail($sformatf("lane %0d frame %0d rows 112 to 127 hold %0d words, more than the bank", n, frame,
+                       queued_words));
+      $display("[%0t] stall: lane %0d frame %0d rows 112 to 127 held %0d words", $time, n, frame, queued_words);
+    end
+  endtask
+
+  // Link stalled across two frame starts
+  task automatic run_stall();
+    longint resume_cycle [2];
+    start_up();
+    // Hold the exponent at 6 and the marks out of reach, so that rows stay
+    // between 15 and 32 words and only the stall limits the queue
+    write_register(RATE, 32'd28 | (32'd6 << 16) | (32'd6 << 20) | (32'd31 << 24));
+    write_register(FILL_MARKS, 32'h0000_03FF);
+    write_register(CTRL, 32'hF);
+    allow_truncation = 1'b1;
+    ready_mode = READY_HIGH;
+    for (int n = 0; n < 4; n++)
+      scoreboard.skipped[n][1] = 1;
+    $display("[%0t] stall: frames 0 to 2 back to back, then 16 rows of frame 3", $time);
+    lanes_done = 0;
+    for (int n = 0; n < 4; n++) begin
+      automatic int lane = n;
+      fork
+        begin
+          for (int f = 0; f < 3; f++)
+            drive_pixels(lane, CONTENT_BUDGET, f, 0, FRAME_PIXELS, 1);
+
+          // Start frame 3 with a zero pixel and a pause, so that its first
+          // word falls due well after the link resumes
+          @(negedge clk);
+          drive_frame[lane] = 3;
+          drive_position[lane] = 0;
+          pix_valid[lane] = 1'b1;
+          pix_sof[lane] = 1'b1;
+          pix_class[3 * lane +: 3] = 3'd0;
+          pix_data[16 * lane +: 16] = 16'h0;
+          quiet_lane(lane);
+          wait_cycles(400);
+          drive_pixels(lane, CONTENT_BUDGET, 3, 1, 16 * 256 - 1, 0);
+          quiet_lane(lane);
+          lanes_done++;
+        end
+      join_none
+    end
+
+    // Stall across the start of frame 1, which finds all 16 entries in use
+    stall_link(0);
+    wait_position(0, 1, 8);
+    resume_cycle[0] = scoreboard.cycle;
+    ready_mode = READY_HIGH;
+    $display("[%0t] stall: link resumed in row 8 of frame 1", $time);
+    wait_position(0, 1, 40);
+    check_status(16'h0F0F, 16'hFFFF, "in the skipped frame");
+    for (int n = 0; n < 4; n++)
+      if (scoreboard.frame_packets(n, 0) != 128)
+        fail($sformatf("lane %0d: %0d rows of frame 0 sent by row 40 of frame 1", n,
+                       scoreboard.frame_packets(n, 0)));
+
+    // Stall again, and resume after row 127 closed but before frame 3's
+    // first word falls due
+    stall_link(2);
+    while (drive_frame[0] != 3)
+      @(negedge clk);
+    wait_cycles(60);
+    resume_cycle[1] = scoreboard.cycle;
+    ready_mode = READY_HIGH;
+    $display("[%0t] stall: link resumed 60 cycles after the start of frame 3", $time);
+    wait_cycles(3000);
+    write_register(STATUS, 32'h0000_0F00);
+    while (lanes_done < 4)
+      @(negedge clk);
+    drain();
+
+    check_stalled_frame(0, resume_cycle[0]);
+    check_stalled_frame(2, resume_cycle[1]);
+    for (int n = 0; n < 4; n++) begin
+      if (scoreboard.frame_packets(n, 1) != 0)
+        fail($sformatf("lane %0d sent %0d rows of the skipped frame 1", n, scoreboard.frame_packets(n, 1)));
+      if (scoreboard.frame_packets(n, 3) != 16)
+        fail($sformatf("lane %0d sent %0d rows of frame 3, 16 expected", n, scoreboard.frame_packets(n, 3)));
+      if (scoreboard.truncated_packets[n] != 2)
+        fail($sformatf("lane %0d sent %0d truncated rows, 2 expected", n, scoreboard.truncated_packets[n]));
+    end
+    check_status(16'h000F, 16'hFFFF, "after the stalls, overflow cleared in frame 3");
+    finish_run(4 * (128 + 128 + 16));
+  endtask
+
+  // Tables rewritten after the enables are cleared
+  bit gap_reached [4];
+  bit gap_release = 0;
+
+  task automatic run_reconfig();
+    logic [31:0] data;
+    logic [1:0] status;
+    logic [31:0] back;
+    bit executed;
+    logic [31:0] new_rate;
+    int polls;
+    start_up();
+    write_register(CTRL, 32'hF);
+    ready_mode = READY_HIGH;
+    gap_release = 0;
+    $display("[%0t] reconfig: lanes 2 and 3 pause after row 59 and are disabled in the pause", $time);
+    lanes_done = 0;
+    for (int n = 0; n < 4; n++) begin
+      automatic int lane = n;
+      gap_reached[lane] = 0;
+      fork
+        begin
+          if (lane < 2) begin
+            drive_pixels(lane, CONTENT_NATURAL, 0, 0, FRAME_PIXELS, 1);
+          end else begin
+            drive_pixels(lane, CONTENT_NATURAL, 0, 0, 60 * 256, 1);
+            quiet_lane(lane);
+            gap_reached[lane] = 1;
+            wait (gap_release);
+            drive_pixels(lane, CONTENT_NATURAL, 0, 60 * 256, 68 * 256, 0);
+          end
+          quiet_lane(lane);
+          lanes_done++;
+        end
+      join_none
+    end
+
+    // Clear the enables of lanes 2 and 3 between two of their rows
+    wait (gap_reached[2] && gap_reached[3]);
+    wait_cycles(100);
+    write_register(CTRL, 32'h3);
+    check_status(16'h000F, 16'h00FF, "just after lanes 2 and 3 were disabled in their pause");
+    wait_cycles(4000);
+    check_status(16'h000F, 16'h00FF, "4000 cycles into the pause");
+    gap_release = 1;
+
+    // Lanes 2 and 3 may report empty only once their last row is sent
+    polls = 0;
+    do begin
+      read_register(STATUS, data);
+      polls++;
+      for (int n = 2; n < 4; n++)
+        if (data[4 + n] && scoreboard.frame_packets(n, 0) < 128)
+          fail($sformatf("lane %0d reported empty with %0d of 128 rows sent, STATUS %h", n,
+                         scoreboard.frame_packets(n, 0), data));
+    end while (data[7:6] != 2'b11 && polls < 200);
+    if (data[7:6] != 2'b11)
+      fail($sformatf("lanes 2 and 3 never reported empty, STATUS %h", data));
+    $display("[%0t] reconfig: lanes 2 and 3 empty after %0d polls, %0d and %0d rows sent", $time, polls,
+             scoreboard.frame_packets(2, 0), scoreboard.frame_packets(3, 0));
+    while (lanes_done < 4)
+      @(negedge clk);
+    drain();
+
+    // Clear every enable and rewrite the tables back to back
+    $display("[%0t] reconfig: sensor stopped, enables cleared, tables written", $time);
+    new_rate = 32'd40 | (32'd2 << 16) | (32'd2 << 20) | (32'd12 << 24);
+    ring.post(1'b1, CTRL, 32'h0);
+    ring.post(1'b1, RECIP0 + 3, 32'h4321);
+    ring.post(1'b1, RATE, new_rate);
+    ring.collect(status, back, executed);
+    if (status != 2'd1)
+      fail($sformatf("CTRL write status %0d", status));
+    else
+      image_write(CTRL, 32'h0);
+    ring.collect(status, back, executed);
+    if (status != 2'd1)
+      fail($sformatf("RECIP3 write just after the enables were cleared: status %0d", status));
+    else
+      image_write(RECIP0 + 3, 32'h4321);
+    ring.collect(status, back, executed);
+    if (status != 2'd1)
+      fail($sformatf("RATE write just after the enables were cleared: status %0d", status));
+    else
+      image_write(RATE, new_rate);
+    check_register(RECIP0 + 3);
+    check_register(RATE);
+    check_status(16'h00F0, 16'hFFFF, "with every lane disabled");
+
+    // Pixels with sof on disabled lanes start nothing
+    fork
+      drive_pixels(0, CONTENT_NATURAL, 1, 0, 512, 1);
+      drive_pixels(1, CONTENT_NATURAL, 1, 0, 512, 1);
+      drive_pixels(2, CONTENT_NATURAL, 1, 0, 512, 1);
+      drive_pixels(3, CONTENT_NATURAL, 1, 0, 512, 1);
+    join
+    quiet_lanes();
+    wait_cycles(300);
+    check_status(16'h00F0, 16'hFFFF, "after pixels on disabled lanes");
+
+    // Code with the new tables, every row at exponent 2
+    write_register(CTRL, 32'hF);
+    fork
+      drive_pixels(0, CONTENT_NATURAL, 1, 0, 4 * 256, 1);
+      drive_pixels(1, CONTENT_NATURAL, 1, 0, 4 * 256, 1);
+      drive_pixels(2, CONTENT_NATURAL, 1, 0, 4 * 256, 1);
+      drive_pixels(3, CONTENT_NATURAL, 1, 0, 4 * 256, 1);
+    join
+    quiet_lanes();
+    drain();
+    for (int n = 0; n < 4; n++)
+      if (scoreboard.frame_packets(n, 0) != 128 || scoreboard.frame_packets(n, 1) != 4)
+        fail($sformatf("lane %0d sent %0d rows of frame 0 and %0d of frame 1, 128 and 4 expected", n,
+                       scoreboard.frame_packets(n, 0), scoreboard.frame_packets(n, 1)));
+    check_exponent_register();
+    finish_run(4 * (128 + 4));
+  endtask
+
+  // Ring reset at every slot of a write
+  task automatic run_ringreset();
+    logic [31:0] values [2];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0] status;
+    logic [31:0] back;
+    bit executed;
+    int taken;
+    int cut_slots [8];
+    start_up();
+
+    // Every field of the two values differs in every bit
+    values[0] = 32'h0A25_0155;
+    values[1] = 32'h1552_00AA;
+    $display("[%0t] ringreset: RATE written with a ring reset in each slot, pixels on disabled lanes", $time);
+    lanes_done = 0;
+    stop_lanes = 0;
+    for (int n = 0; n < 4; n++) begin
+      automatic int lane = n;
+      fork
+        begin
+          for (int f = 0; f < 8 && !stop_lanes; f++)
+            drive_pixels(lane, CONTENT_NATURAL, f, 0, FRAME_PIXELS, 1);
+          quiet_lane(lane);
+          lanes_done++;
+        end
+      join_none
+    end
+    taken = 0;
+    for (int k = 0; k < 72; k++) begin
+      wait_ring_idle();
+      old_value = rate_image;
+      new_value = (rate_image == values[0]) ? values[1] : values[0];
+      ring.post(1'b1, RATE, new_value, 4'd0, 1'b0, 1'b0);
+
+      // Assert the reset after slot k is driven and before the node samples it
+      while (ring.tx_slot != 1)
+        @(ring.tx_slot);
+      repeat (k)
+        @(negedge ring_clk);
+      #12.5;
+      ring_rst_n = 1'b0;
+      repeat (4)
+        @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      read_register(RATE, data);
+      if (data == new_value) begin
+        taken++;
+        image_write(RATE, new_value);
+      end else if (data != old_value) begin
+        fail($sformatf("reset in slot %0d: RATE %h is neither the old %h nor the new %h", k, data, old_value,
+                       new_value));
+        image_write(RATE, data);
+      end
+      if (k <= 63 && data != old_value)
+        fail($sformatf("reset in slot %0d, before the stop slot was sampled: RATE changed to %h", k, data));
+      if (k >= 66 && data != new_value)
+        fail($sformatf("reset in slot %0d, after the issue: RATE %h, the write %h is lost", k, data, new_value));
+    end
+    $display("[%0t] ringreset: %0d of 72 writes took effect", $time, taken);
+    stop_traffic();
+    if (scoreboard.packets_checked != 0)
+      fail($sformatf("%0d packets from disabled lanes", scoreboard.packets_checked));
+    check_status(16'h00F0, 16'hFFFF, "after the sweep");
+
+    // Ring resets while the lanes code, in the data, at the stop slot and in gap B
+    write_register(CTRL, 32'hF);
+    $display("[%0t] ringreset: ring resets while four lanes code 24 rows", $time);
+    cut_slots = '{3, 20, 40, 60, 63, 64, 66, 70};
+    fork
+      begin
+        fork
+          drive_pixels(0, CONTENT_NATURAL, 0, 0, 24 * 256, 1);
+          drive_pixels(1, CONTENT_NATURAL, 0, 0, 24 * 256, 1);
+          drive_pixels(2, CONTENT_NATURAL, 0, 0, 24 * 256, 1);
+          drive_pixels(3, CONTENT_NATURAL, 0, 0, 24 * 256, 1);
+        join
+        quiet_lanes();
+      end
+      begin
+        wait_position(0, 0, 2);
+        foreach (cut_slots[i]) begin
+          wait_ring_idle();
+          ring.post(i % 2 == 0, (i % 2 == 0) ? CTRL : EXPONENT, 32'hF, 4'd0, 1'b0, 1'b0);
+          while (ring.tx_slot != 1)
+            @(ring.tx_slot);
+          repeat (cut_slots[i])
+            @(negedge ring_clk);
+          #12.5;
+          ring_rst_n = 1'b0;
+          repeat (3)
+            @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+          check_register(CTRL);
+        end
+      end
+    join
+    quiet_lanes();
+    drain();
+    check_status(16'h000F, 16'hFFFF, "after the coded rows");
+    for (int n = 0; n < 4; n++)
+      if (scoreboard.frame_packets(n, 0) != 24)
+        fail($sformatf("lane %0d sent %0d rows, 24 expected", n, scoreboard.frame_packets(n, 0)));
+    check_register(RATE);
+    check_exponent_register();
+    finish_run(4 * 24);
+  endtask
+
+  // Damaged frames and a ring reset released inside a frame
+  task automatic run_damaged();
+    logic [31:0] values [2];
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0] status;
+    logic [31:0] back;
+    bit executed;
+    logic [7:0] alias_address;
+    int read_flips [6];
+    bit read_back;
+    int damaged;
+    start_up();
+    values[0] = 32'h0A25_0155;
+    values[1] = 32'h1552_00AA;
+    damaged = 0;
+
+    // Writes of CTRL cut short, zeros from slot k on. A damaged write that
+    // took effect would leave CTRL changed until the next intact one, so
+    // read it back after every fourth damaged write and after every intact one.
+    $display("[%0t] damaged: CTRL writes cut at every slot", $time);
+    write_register(CTRL, 32'hA);
+    for (int k = 0; k < 72; k++) begin
+      new_value = (ctrl_image == 4'hA) ? 32'hFFFF_FFF5 : 32'h0000_000A;
+      ring.post(1'b1, CTRL, new_value, 4'd0, 1'b0, 1'b1, k);
+      read_back = (k % 4 == 3) || k >= 63;
+      if (read_back)
+        ring.post(1'b0, CTRL, 32'h0);
+      if (k > 0) begin
+        ring.collect(status, back, executed);
+        if (k <= 63 && status != 2'd0)
+          fail($sformatf("write cut at slot %0d answered with status %0d", k, status));
+        if (k >= 64 && status != 2'd1)
+          fail($sformatf("write cut at slot %0d, after its stop slot, answered with status %0d", k, status));
+        if (status == 2'd1)
+          image_write(CTRL, new_value);
+        else
+          damaged++;
+      end
+      if (read_back) begin
+        ring.collect(status, back, executed);
+        if (status != 2'd1 || back != register_image(CTRL))
+          fail($sformatf("after a write cut at slot %0d: CTRL status %0d data %h, %h expected", k, status, back,
+                         register_image(CTRL)));
+      end
+    end
+
+    write_register(CTRL, 32'h0);
+
+    // Writes of RATE with one slot inverted. Read RATE back after every
+    // fourth, and at once the mapped register that an inverted address bit
+    // points at.
+    $display("[%0t] damaged: RATE writes with one checked slot inverted", $time);
+    for (int slot = 6; slot <= 63; slot++) begin
+      if (slot >= 15 && slot <= 22)
+        continue;
+      new_value = (rate_image == values[0]) ? values[1] : values[0];
+      alias_address = RATE;
+      if (slot >= 7 && slot <= 14)
+        alias_address = RATE ^ (8'h80 >> (slot - 7));
+      if (alias_address != CTRL && alias_address != FILL_MARKS && alias_address != RECIP0 + 4)
+        alias_address = RATE;
+      read_back = (slot % 4 == 3) || slot == 63;
+      ring.post(1'b1, RATE, new_value, 4'd0, 1'b0, 1'b1, 72, slot);
+      if (read_back)
+        ring.post(1'b0, RATE, 32'h0);
+      if (alias_address != RATE)
+        ring.post(1'b0, alias_address, 32'h0);
+      ring.collect(status, back, executed);
+      if (status != 2'd0)
+        fail($sformatf("write with slot %0d inverted answered with status %0d", slot, status));
+      else
+        damaged++;
+      if (read_back) begin
+        ring.collect(status, back, executed);
+        if (status != 2'd1 || back != rate_image)
+          fail($sformatf("after slot %0d inverted: RATE status %0d data %h, %h expected", slot, status, back,
+                         rate_image));
+      end
+      if (alias_address != RATE) begin
+        ring.collect(status, back, executed);
+        if (status != 2'd1 || back != register_image(alias_address))
+          fail($sformatf("after slot %0d inverted: register %h status %0d data %h, %h expected", slot,
+                         alias_address, status, back, register_image(alias_address)));
+      end
+    end
+
+    // Reads damaged in the address, the data, the check and the stop slot
+    read_flips = '{9, 14, 30, 54, 58, 63};
+    foreach (read_flips[i]) begin
+      ring.post(1'b0, RATE, 32'h0, 4'd0, 1'b0, 1'b1, 72, read_flips[i]);
+      ring.collect(status, back, executed);
+      if (status != 2'd0)
+        fail($sformatf("read with slot %0d inverted answered with status %0d", read_flips[i], status));
+      else
+        damaged++;
+    end
+    ring.post(1'b0, RATE, 32'h0, 4'd0, 1'b0, 1'b1, 40);
+    ring.collect(status, back, executed);
+    if (status != 2'd0)
+      fail($sformatf("read cut at slot 40 answered with status %0d", status));
+    else
+      damaged++;
+    $display("[%0t] damaged: %0d damaged frames answered with status 0", $time, damaged);
+    check_register(CTRL);
+    check_register(RATE);
+    check_register(FILL_MARKS);
+    for (int c = 0; c < 8; c++)
+      check_register(RECIP0 + 8'(c));
+
+    // Release a ring reset in slot 30 of a passing write: the node must let
+    // the rest of it pass as zeros and arm after 64 low samples
+    $display("[%0t] damaged: ring reset released inside a frame", $time);
+    wait_ring_idle();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring.post(1'b1, CTRL, 32'h5, 4'd0, 1'b0, 1'b0, 72, -1, 1'b1);
+    while (ring.tx_slot != 30)
+      @(ring.tx_slot);
+    #12.5;
+    ring_rst_n = 1'b1;
+
+    // A write that starts as the 64th low sample is not taken
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (ring.node_armed || ring.node_zero_run != 63);
+    ring.post(1'b1, FILL_MARKS, 32'h0055_0155, 4'd0, 1'b0, 1'b0, 72, -1, 1'b1);
+
+    // One that follows 64 low samples is
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (!ring.node_armed);
+    new_value = (rate_image == values[0]) ? values[1] : values[0];
+    ring.post(1'b1, RATE, new_value, 4'd0, 1'b0, 1'b1, 72, -1, 1'b1);
+    ring.collect(status, back, executed);
+    if (status != 2'd1)
+      fail($sformatf("write just after the node armed answered with status %0d", status));
+    else
+      image_write(RATE, new_value);
+    check_register(CTRL);
+    check_register(FILL_MARKS);
+    check_register(RATE);
+    finish_run(0);
+  endtask
+
   // Watchdog
   initial begin
+    string list;
+    string runs [$];
     longint limit_ns;
-    limit_ns = 64'd4_000_000;
-    if ($test$plusargs("test=workload"))
-      limit_ns = 64'd2_500_000;
+    limit_ns = 0;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    split_runs(list, runs);
+    foreach (runs[i])
+      limit_ns += (runs[i] == "workload") ? 64'd2_500_000 : 64'd4_000_000;
     #(limit_ns * 1.0);
     $display("MISMATCH %0t watchdog: run did not finish", $time);
     $display("BENCH FAIL");
     $finish;
   end
 
-  // Select the run
+  // Split a list of runs separated by commas
+  function automatic void split_runs(string list, ref string runs [$]);
+    int first;
+    runs.delete();
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first)
+          runs.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Select the runs
   initial begin
     for (int n = 0; n < 4; n++) begin
       drive_position[n] = 0;
@@ -1375,25 +1929,33 @@ module karri_cmp_tb;
     $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    split_runs(test_name, run_list);
     $display("[%0t] run %s, clk period %0.3f ns, seed %0d", $time, test_name, period_ns, seed);
-    case (test_name)
-      "workload": run_workload();
-      "idle":     run_idle();
-      "partial":  run_partial();
-      "golden":   run_golden();
-      "burst":    run_burst();
-      "budget":   run_budget();
-      "overflow": run_overflow();
-      "sof":      run_sof();
-      "disable":  run_disable();
-      "reset":    run_reset();
-      "ring":     run_ring();
-      "rate":     run_rate();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_run(1);
-      end
-    endcase
+    for (run_index = 0; run_index < run_list.size(); run_index++) begin
+      test_name = run_list[run_index];
+      case (test_name)
+        "workload":  run_workload();
+        "idle":      run_idle();
+        "partial":   run_partial();
+        "golden":    run_golden();
+        "burst":     run_burst();
+        "budget":    run_budget();
+        "overflow":  run_overflow();
+        "sof":       run_sof();
+        "disable":   run_disable();
+        "reset":     run_reset();
+        "ring":      run_ring();
+        "rate":      run_rate();
+        "stall":     run_stall();
+        "reconfig":  run_reconfig();
+        "ringreset": run_ringreset();
+        "damaged":   run_damaged();
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          finish_run(1);
+        end
+      endcase
+    end
   end
 
 endmodule

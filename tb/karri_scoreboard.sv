@@ -73,6 +73,22 @@ module karri_scoreboard (
   logic [3:0] enable_before = 4'b0;
   longint frame_end_cycle [MAX_FRAMES];
 
+  // Frames that a run expects to send nothing
+  bit  skipped [4][MAX_FRAMES];
+
+  // Every packet checked, in order of arrival
+  typedef struct {
+    int     lane;
+    int     frame;
+    int     row;
+    int     length;
+    int     coded_words;
+    bit     truncated;
+    bit     sof_error;
+    longint cycle;
+  } packet_t;
+  packet_t packet_log [$];
+
   // Stream collection
   bit          in_packet = 0;
   logic [63:0] header_beat;
@@ -115,10 +131,17 @@ module karri_scoreboard (
     payload.delete();
   endfunction
 
-  initial begin
+  // Clear the counts of a run
+  function automatic void clear_counts();
+    packets_checked = 0;
+    words_checked = 0;
+    beats = 0;
+    sof_error_seen = 4'b0;
     for (int n = 0; n < 4; n++) begin
       truncated_packets[n] = 0;
       packets_per_lane[n] = 0;
+      for (int f = 0; f < MAX_FRAMES; f++)
+        skipped[n][f] = 0;
     end
     for (int i = 0; i <= 256; i++)
       length_histogram[i] = 0;
@@ -127,8 +150,21 @@ module karri_scoreboard (
     for (int n = 0; n < 4; n++)
       for (int y = 0; y < 256; y++)
         exponent_trace[n][y] = -1;
+    packet_log.delete();
+  endfunction
+
+  initial begin
+    clear_counts();
     clear_state();
   end
+
+  // Advance past frames that send nothing
+  function automatic void next_sent_frame(int n);
+    next_frame[n]++;
+    while (next_frame[n] < MAX_FRAMES && skipped[n][next_frame[n]])
+      next_frame[n]++;
+    next_row[n] = 0;
+  endfunction
 
   // Start a frame in a lane
   function automatic void start_frame(int n);
@@ -417,10 +453,11 @@ module karri_scoreboard (
       last_changed[n] = 0;
     end
 
+    packet_log.push_back('{n, next_frame[n], row_field, length, model_words, truncated, sof_error, cycle});
+
     // Advance
     if (truncated || row_field == 127) begin
-      next_frame[n]++;
-      next_row[n] = 0;
+      next_sent_frame(n);
     end else begin
       next_row[n]++;
     end
@@ -497,6 +534,30 @@ module karri_scoreboard (
     previous_data = out_data;
     previous_last = out_last;
   end
+
+  // Find packets in the log
+  function automatic int packet_index(int n, int frame, int row);
+    foreach (packet_log[i])
+      if (packet_log[i].lane == n && packet_log[i].frame == frame && packet_log[i].row == row)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int frame_packets(int n, int frame);
+    int count;
+    count = 0;
+    foreach (packet_log[i])
+      if (packet_log[i].lane == n && packet_log[i].frame == frame)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int last_packet(int n);
+    for (int i = packet_log.size() - 1; i >= 0; i--)
+      if (packet_log[i].lane == n)
+        return i;
+    return -1;
+  endfunction
 
   // Count rows that were received in full and never sent
   function automatic int missing_rows(bit print);
