@@ -56,8 +56,11 @@ export PLACE_DENSITY = 0.60
 # 300 times a gcell's capacity there, and global routing then pushed data nets 1.5 mm around it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The leaves and branches get sg13g2_buf_4 and sg13g2_buf_8, the roots sg13g2_buf_16; flow/clock_sizing.tcl
+# then sets the delay chains and level buffers, which the builder makes sg13g2_buf_16 whatever the list.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none \
+  -buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl

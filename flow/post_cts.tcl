@@ -16,6 +16,15 @@ report_sram_clock_lead
 report_worst_slack -max
 report_worst_slack -min
 
+# Size the tree's buffers to their loads: 150 ps at the slow corner leaves
+# room under sign-off's 150 ps at typical once the nets are routed
+source $::env(PROJECT_DIR)/flow/clock_sizing.tcl
+set ::clock_buffer_sizes {sg13g2_buf_8 sg13g2_buf_16}
+size_clock_buffers 0.15
+report_sram_clock_lead
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair setup and hold against the propagated clocks, then legalize
 repair_timing_helper
 detailed_placement

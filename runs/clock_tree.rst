@@ -84,3 +84,57 @@ unit gate's net against the gated ones with chains of delay buffers. A
 shorter tree was not tried. The fast-corner lead of the line buffers (about
 0.5 ns) is not a requirement, and their hold at the fast corner is met by
 the flow's repair.
+
+Buffer sizes
+------------
+
+The tree of the first routed database held 2,508 ``sg13g2_buf_16`` and 155
+delay buffers of the same size, although most leaves drive four to eight
+flops. On the placed database of commit e6cc652 the tree builder was run
+again with other buffer settings (scratch runs, four threads each), and the
+vectorless power of the tree was read with ``report_power`` at typical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Buffers after the tree
+     - Hold buffers
+     - Setup, hold after repair
+     - Least lead, slow
+     - Clock power
+   * - ``-buf_list`` of buf_4 and buf_8, root buf_16
+     - 1,616 buf_16, 893 buf_8, 164 delay buf_16
+     - 486
+     - +0.08, +0.05 ns
+     - 1.264 ns
+     - 14.1 mW
+   * - the same, ``-no_insertion_delay``
+     - 1,583 buf_16, 956 buf_8, no delay buffer
+     - 364
+     - +0.06, +0.05 ns
+     - 0.604 ns
+     - 10.4 mW
+   * - the same with ``-sink_clustering_buffer`` buf_4
+     - 1,383 buf_16, 846 buf_8, 47 buf_4, 186 delay buf_16
+     - 502
+     - +0.08, +0.04 ns
+     - 1.341 ns
+     - 14.3 mW
+
+``-tree_buf`` and the root buffer changed nothing: the builder still put
+``sg13g2_buf_16`` on its level buffers and delay chains. Without insertion
+delay the tree is cheapest, but the line buffers then lead their registers by
+only 0.60 ns at slow, under the 0.9 ns that the review derives, so the
+balanced tree stays.
+
+``flow/clock_sizing.tcl`` now sets every tree buffer to ``sg13g2_buf_8`` after
+the tree and grows to ``sg13g2_buf_16`` only those whose loads see more than
+0.15 ns of slew at slow. On the third tree above, a floor of
+``sg13g2_buf_4`` spread the register latencies from 0.62 to 1.05 ns (10th to
+90th percentile) and left setup at -0.67 ns before repair. A floor of
+``sg13g2_buf_8`` kept the spread at 0.75 ns, the median latency fell from
+3.27 to 2.99 ns, and setup and hold stood at -0.01 and -0.04 ns before
+repair. In the flow on the current netlist it left 2,622 ``sg13g2_buf_8`` and
+23 ``sg13g2_buf_16``, and after repair setup +0.01 ns and hold +0.05 ns with
+440 hold buffers.

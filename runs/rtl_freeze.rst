@@ -36,3 +36,42 @@ of the frozen RTL (``flow/outline.tcl`` derives the same figures).
      - 51.95%
 
 ``flow/config.mk`` holds these figures as ``DIE_AREA`` and ``CORE_AREA``.
+
+Changes after the freeze
+------------------------
+
+Each change below has its reason. The bench, coverage and mutants were run
+again after them (``runs/signoff_v3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Files
+   * - The ring frame carries a CRC-8 check and a stop slot, a write is issued
+       only for an intact frame, and a node arms after 64 zeros following its
+       reset
+     - review case 14: a frame cut by an upstream ring reset executed a
+       damaged write
+     - ``ring_node.sv``, ``karri_pkg.sv``
+   * - Only the core reset clears the configuration handshake, and the held
+       direction, address and data change only for an access that owns them
+     - review case 12: a ring reset could cut or invent a configuration
+       write
+     - ``ring_node.sv``, ``karri_cmp.sv``
+   * - A lane's unit gate closes whenever the lane is empty and sees no pixel,
+       with the input register on the free clock
+     - the first whole sign-off run: idle standard-cell power 23.6% of full
+       load against 15%, because the gates of enabled idle lanes stayed open
+     - ``lane.sv``, ``lane_input.sv``
+   * - A cleared enable opens the lane's gate until the framer has forgotten
+       its last frame
+     - a directed simulation of the change above: after an enable was
+       cleared and set again on an idle lane, the first pixel without sof
+       set the sof-error bit
+     - ``lane.sv``, ``lane_framer.sv``
+
+Review cases 11 and 13 needed no RTL change: a row already needed a free
+descriptor entry for each word, and the protected registers already looked
+at the enable bits as written and at the empty flags.
