@@ -26,75 +26,59 @@ report_state "before"
 
 set block [ord::get_db_block]
 
-# Find the row pieces between two macros that no TopMetal1 strap of each
-# supply crosses. Their rails have no via to the grid, so cells there are unpowered.
-proc strap_spans {net_name} {
-  set spans {}
-  foreach swire [[$::block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-        lappend spans [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-  return $spans
+# Note every placed cell's master and place before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set straps [dict create VDD [strap_spans VDD] VSS [strap_spans VSS]]
-set isolated {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict for {supply spans} $straps {
-    set crossed 0
-    foreach span $spans {
-      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
-        set crossed 1
-      }
-    }
-    if {!$crossed} {
-      lappend isolated $box
-      break
-    }
-  }
-}
-puts "ECO: [llength $isolated] row pieces without a strap of each supply"
 
-# Clear those rows: a hard blockage keeps cells out, and their rails go
+# Repair the clock buffers over the fanout limit, the scan ends and the
+# clock slew, then slew, capacitance, setup and hold with the extracted
+# parasitics
 remove_fillers
-foreach box $isolated {
-  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-set rails 0
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal1"} continue
-      foreach box $isolated {
-        if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] &&
-            [$wire yMin] >= [$box yMin] - 500 && [$wire yMax] <= [$box yMax] + 500} {
-          odb::dbSBox_destroy $wire
-          incr rails
-          break
-        }
-      }
-    }
-  }
-}
-puts "ECO: $rails rail pieces removed from those rows"
-
-# Repair the clock buffers over the fanout limit, then slew, capacitance,
-# setup and hold with the extracted parasitics
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 split_clock_buffers 8
+
+# End each chain on a flop near the median clock arrival, and give every
+# scan port a buffer of its own
+source $::env(PROJECT_DIR)/flow/scan_ends.tcl
+move_scan_tails 0.35
+buffer_scan_ports sg13g2_buf_4
+
+# Grow the clock buffers whose routed loads see more than 0.18 ns at slow,
+# which leaves sign-off's 150 ps at typical with a margin
+grow_clock_buffers 0.18
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
+
+# Legalize with every unchanged cell locked, so that only new and resized
+# cells move and the placement that the repair judged stays as it was
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $changed] cells added or resized"
 
 # Take the wiring off every signal net and route the block again along the
-# kept guides. Routed in place, the nets at macro and block pins stopped the
-# router (DRT-1010), and a partial rip-up left 343,778 violations that did not fall.
+# kept guides. This router reroutes every net that has guides, and cleared
+# guides on the kept nets left 350,484 violations; the nets at macro and
+# block pins cannot be routed in place at all (DRT-1010).
 set nets 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -104,30 +88,24 @@ foreach net [$block getNets] {
 }
 puts "ECO: wiring taken off $nets nets"
 
-# Route again, fill the rows again and connect the new cells
+# Route again along the guides, updated for the changed cells
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair antennas that the new wires broke, and route once more if any were
 if {[check_antennas]} {
   repair_antennas -ratio_margin 20
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set cell [$inst getBBox]
-  foreach box $isolated {
-    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
-        [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
-}
 global_connect
 check_placement
+
+# Report what the edits leave, on parasitics extracted again
+extract_corner slow $eco_results/eco_slow_after.spef
+extract_corner fast $eco_results/eco_fast_after.spef
+report_state "after"
 
 # Write the ECO database as the fill stage of its own flow variant
 write_db $eco_results/6_1_fill.odb

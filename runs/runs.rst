@@ -128,3 +128,39 @@ table explain the runs that decided something.
      - --
      - see the record
      - --
+   * - Checked ring, idle lane gate, new grid and tree (second sign-off record)
+     - e4f12fb, a770988
+     - placement
+     - +0.44
+     - 0
+     - not read
+     - --
+     - --
+     - 1,583,445, 53%
+   * - Checked ring, idle lane gate, new grid and tree (second sign-off record)
+     - e4f12fb, a770988
+     - clock tree, after repair
+     - +0.01
+     - 0
+     - +0.05
+     - --
+     - --
+     - 440 hold buffers
+   * - Checked ring, idle lane gate, new grid and tree (second sign-off record)
+     - e4f12fb, a770988
+     - global route, after repair
+     - -0.14
+     - -0.17
+     - not read
+     - 0
+     - --
+     - 1,662,736, 56%
+   * - Checked ring, idle lane gate, new grid and tree (second sign-off record)
+     - e4f12fb, a770988
+     - detailed route, fill, final report
+     - -0.948 (extracted)
+     - -2.39
+     - -0.157 (extracted)
+     - --
+     - 0
+     - 1,663,090, 56%
