@@ -388,7 +388,9 @@ Frame start errors
 * **Missing sof.** After a complete frame, the first pixel without
   ``pixN_sof`` is dropped and, while the lane is enabled, sets the sticky
   sof-error bit. The lane drops pixels until the next sof, and those after the
-  first set nothing.
+  first set nothing. Clearing the lane's enable forgets the complete frame:
+  once the enable is set again, pixels before the next sof are dropped
+  without setting the bit.
 * Before the first sof after a lane is enabled, pixels without sof are dropped
   silently.
 
@@ -597,9 +599,12 @@ the request crossing and the access take at most four core cycles, less than
 one ring cycle. RTL simulation shows the same. Gap A leaves six slots between
 the issue of a read and its status, and six slots lie between the stop slot
 and the status of a write, so each leaves a margin of four ring cycles. If no
-acknowledge has arrived by the first status slot, the status is 3. An access
-that reaches the node while an older request is still unanswered is not
-taken, and is answered with status 3 as well. A core reset clears the held
+acknowledge has arrived by the first status slot, the status is 3. Only a
+core reset cancels an issued request: one that is answered with status 3
+because its acknowledge came late is still executed when the core takes it.
+An access that reaches the node while an older request is still unanswered is
+not taken, and is answered with status 3 as well. A read that the node
+refuses before its issue point carries status 3 in slots 21 and 22 too. A core reset clears the held
 read data, so a read during which the node sees the core in reset, at any
 point from slot 5 to slot 70, carries status 3 in slots 70 and 71, and its
 data is undefined. The host takes the status in slots 70 and 71 as final.

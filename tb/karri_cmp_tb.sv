@@ -27,6 +27,7 @@ module karri_cmp_tb;
   // Clocks and pins
   real  period_ns = 8.333;
   logic clk = 1'b0;
+  bit   clock_held = 0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
@@ -126,12 +127,13 @@ module karri_cmp_tb;
     .exact_rate       (exact_rate)
   );
 
-  // Generate the clocks
+  // Generate the clocks. clock_held stops clk low at its next falling edge.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !clock_held)
+        clk = ~clk;
     end
   end
 
@@ -737,6 +739,7 @@ module karri_cmp_tb;
 
   // Rows just under the budget at a quarter-rate link
   task automatic run_budget();
+    logic [31:0] data;
     start_up();
     write_register(RATE, 32'd32 | (32'd4 << 16) | (32'd7 << 20) | (32'd8 << 24));
     write_register(CTRL, 32'hF);
@@ -756,7 +759,39 @@ module karri_cmp_tb;
     check_status(16'h00F0, 16'hFFFF, "after the budget frames");
     check_exponent_register();
     print_lengths();
-    finish_run(4 * 128);
+
+    // Clear and set the enables of the idle lanes. The complete frame is
+    // forgotten, so a pixel without sof sets no sof-error bit, and the next
+    // frame codes as usual.
+    $display("[%0t] budget: enables cleared and set again, then a pixel without sof", $time);
+    write_register(CTRL, 32'h0);
+    wait_cycles(200);
+    write_register(CTRL, 32'hF);
+    wait_cycles(200);
+    fork
+      drive_pixels(0, CONTENT_BUDGET, 1, 5, 1, 0);
+      drive_pixels(1, CONTENT_BUDGET, 1, 5, 1, 0);
+      drive_pixels(2, CONTENT_BUDGET, 1, 5, 1, 0);
+      drive_pixels(3, CONTENT_BUDGET, 1, 5, 1, 0);
+    join
+    quiet_lanes();
+    wait_cycles(300);
+    read_register(STATUS, data);
+    if (data != 32'h0000_00F0)
+      fail($sformatf("STATUS %h after a pixel without sof on lanes enabled again, 000000f0 expected", data));
+    fork
+      drive_pixels(0, CONTENT_BUDGET, 1, 0, 2 * 256, 1);
+      drive_pixels(1, CONTENT_BUDGET, 1, 0, 2 * 256, 1);
+      drive_pixels(2, CONTENT_BUDGET, 1, 0, 2 * 256, 1);
+      drive_pixels(3, CONTENT_BUDGET, 1, 0, 2 * 256, 1);
+    join
+    quiet_lanes();
+    drain();
+    check_status(16'h000F, 16'hFFFF, "after two rows of the next frame");
+    for (int n = 0; n < 4; n++)
+      if (scoreboard.frame_packets(n, 1) != 2)
+        fail($sformatf("lane %0d sent %0d rows of frame 1, 2 expected", n, scoreboard.frame_packets(n, 1)));
+    finish_run(4 * 130);
   endtask
 
   // Stalled link over many rows
@@ -978,6 +1013,82 @@ module karri_cmp_tb;
     end
   endtask
 
+  // Pulse the core reset just after the node samples one slot of an access
+  task automatic access_across_reset_pulse(bit write, logic [7:0] address, logic [31:0] data, int slot,
+                                           int cycles);
+    logic [1:0] status;
+    logic [31:0] back;
+    bit executed;
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    ring.post(write, address, data);
+    while (ring.tx_slot != slot + 1)
+      @(ring.tx_slot);
+    @(posedge ring_clk);
+    #1;
+    rst_n = 1'b0;
+    reset_images();
+    #(cycles * period_ns);
+    rst_n = 1'b1;
+    ring.collect(status, back, executed);
+    $display("[%0t] reset: %s of %h with a core reset of %0d cycles after slot %0d answered with status %0d",
+             $time, kind, address, cycles, slot, status);
+    if (status != 2'd3)
+      fail($sformatf("%s with a core reset pulse after slot %0d answered with status %0d", kind, slot, status));
+    if (!write && ring.last_read_status != 2'd3)
+      fail($sformatf("read with a core reset pulse after slot %0d shows status %0d in slots 21 and 22", slot,
+                     ring.last_read_status));
+  endtask
+
+  // Send a STATUS write and hold clk low from before its issue point until
+  // the next access has passed slot 5, so that this access finds the write
+  // unanswered and is refused. Then set the sof-error bit of lane 0 by an
+  // early sof before the refused access's issue point. Had the node issued
+  // the refused access, the core would have taken the held STATUS write
+  // again and cleared the bit.
+  task automatic access_behind_unanswered_write(bit write);
+    logic [1:0] status;
+    logic [31:0] back;
+    logic [31:0] data;
+    bit executed;
+    int sent;
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    ring.post(1'b1, STATUS, 32'h0000_F000);
+    ring.post(write, CTRL, write ? 32'h3 : 32'h0);
+    while (ring.tx_slot != 60)
+      @(ring.tx_slot);
+    clock_held = 1;
+    sent = ring.frames_sent;
+    while (ring.frames_sent == sent || ring.tx_slot != 7)
+      @(ring.tx_slot);
+    clock_held = 0;
+
+    // Wait out the crossing of the late STATUS write, at most four cycles
+    wait_cycles(10);
+    drive_pixels(0, CONTENT_NATURAL, 1, 0, 1, 1);
+    quiet_lane(0);
+    ring.collect(status, back, executed);
+    if (status != 2'd3)
+      fail($sformatf("STATUS write with clk stopped before its issue point answered with status %0d", status));
+    ring.collect(status, back, executed);
+    $display("[%0t] reset: %s behind an unanswered request answered with status %0d", $time, kind, status);
+    if (status != 2'd3)
+      fail($sformatf("%s behind an unanswered request answered with status %0d", kind, status));
+    if (!write && ring.last_read_status != 2'd3)
+      fail($sformatf("read behind an unanswered request shows status %0d in slots 21 and 22",
+                     ring.last_read_status));
+    read_register(STATUS, data);
+    if (!data[12])
+      fail($sformatf("STATUS %h after an early sof behind a refused %s, sof-error bit of lane 0 clear", data, kind));
+    check_register(CTRL);
+    write_register(STATUS, 32'h0000_F000);
+  endtask
+
   task automatic start_traffic(int frame, int frames, int extra_rows);
     lanes_done = 0;
     stop_lanes = 0;
@@ -1130,6 +1241,28 @@ module karri_cmp_tb;
       fail($sformatf("write issued just before a short core reset answered with status %0d", status));
     check_register(CTRL);
     check_register(CTRL);
+
+    // Pulse the core reset between slot 5 and the issue point of an access,
+    // short enough that the core is running again when the issue point
+    // arrives. The access must not reach the core: RATE keeps its reset value.
+    $display("[%0t] reset: short core resets inside accesses, released before their issue point", $time);
+    access_across_reset_pulse(1'b1, RATE, 32'h0A25_0155, 20, 8);
+    check_register(RATE);
+    access_across_reset_pulse(1'b1, RATE, 32'h1552_00AA, 48, 2);
+    check_register(RATE);
+    access_across_reset_pulse(1'b0, RATE, 32'h0, 7, 4);
+    check_register(RATE);
+    check_register(CTRL);
+
+    // Refuse accesses behind an unanswered request, with lane 0 inside a frame
+    $display("[%0t] reset: accesses behind a request that a stopped clk leaves unanswered", $time);
+    write_register(CTRL, 32'h1);
+    drive_pixels(0, CONTENT_NATURAL, 0, 0, 300, 1);
+    quiet_lane(0);
+    access_behind_unanswered_write(1'b1);
+    access_behind_unanswered_write(1'b0);
+    write_register(CTRL, 32'h0);
+    drain(500);
 
     // Sweep the core reset release across one access
     answered = 0;
@@ -1614,8 +1747,23 @@ module karri_cmp_tb;
     wait_cycles(300);
     check_status(16'h00F0, 16'hFFFF, "after pixels on disabled lanes");
 
-    // Code with the new tables, every row at exponent 2
+    // Lanes 0 and 1 ended frame 0 enabled, and clearing the enables forgot
+    // it, so a pixel without sof after the lanes are enabled again must not
+    // count as a missing sof
     write_register(CTRL, 32'hF);
+    fork
+      drive_pixels(0, CONTENT_NATURAL, 1, 5, 1, 0);
+      drive_pixels(1, CONTENT_NATURAL, 1, 5, 1, 0);
+      drive_pixels(2, CONTENT_NATURAL, 1, 5, 1, 0);
+      drive_pixels(3, CONTENT_NATURAL, 1, 5, 1, 0);
+    join
+    quiet_lanes();
+    wait_cycles(300);
+    read_register(STATUS, data);
+    if (data != 32'h0000_00F0)
+      fail($sformatf("STATUS %h after a pixel without sof on lanes enabled again, 000000f0 expected", data));
+
+    // Code with the new tables, every row at exponent 2
     fork
       drive_pixels(0, CONTENT_NATURAL, 1, 0, 4 * 256, 1);
       drive_pixels(1, CONTENT_NATURAL, 1, 0, 4 * 256, 1);

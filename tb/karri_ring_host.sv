@@ -208,10 +208,14 @@ module karri_ring_host (
   // change, and queue the answer
   typedef struct {
     logic [1:0]  status;
+    logic [1:0]  read_status;
     logic [31:0] data;
     bit          executed;
   } answer_t;
   answer_t answers [$];
+
+  // Slots 21 and 22 of the answer that collect took last
+  logic [1:0] last_read_status = 2'd0;
 
   initial begin
     frame_t sent;
@@ -231,7 +235,7 @@ module karri_ring_host (
         report("no answer from the ring");
         void'(sent_frame.pop_front());
         void'(sent_edge.pop_front());
-        answers.push_back('{2'd0, 32'h0, 1'b0});
+        answers.push_back('{2'd0, 2'd0, 32'h0, 1'b0});
       end
       while (received_frame.size() != 0 && sent_frame.size() != 0) begin
         sent = sent_frame.pop_front();
@@ -250,6 +254,7 @@ module karri_ring_host (
           report($sformatf("direction or address changed: sent %b/%h got %b/%h", sent[6], sent[7:14], back[6],
                            back[7:14]));
         answer.status = {back[70], back[71]};
+        answer.read_status = {back[21], back[22]};
         answer.data = back[23:54];
         answers.push_back(answer);
         if (!answer.executed) begin
@@ -285,6 +290,7 @@ module karri_ring_host (
     answer_t answer;
     wait (answers.size() != 0);
     answer = answers.pop_front();
+    last_read_status = answer.read_status;
     status = answer.status;
     data = answer.data;
     executed = answer.executed;
