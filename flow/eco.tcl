@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair the clock buffers over the fanout limit, the scan ends and the
+# Repair the clock buffers over the fanout limit, the scan ports and the
 # clock slew, then slew, capacitance, setup and hold with the extracted
 # parasitics
 remove_fillers
@@ -40,10 +40,8 @@ global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 split_clock_buffers 8
 
-# End each chain on a flop near the median clock arrival, and give every
-# scan port a buffer of its own
-source $::env(PROJECT_DIR)/flow/scan_ends.tcl
-move_scan_tails 0.35
+# Give every scan port a buffer of its own
+source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 buffer_scan_ports sg13g2_buf_4
 
 # Grow the clock buffers whose routed loads see more than 0.18 ns at slow,
@@ -51,8 +49,10 @@ buffer_scan_ports sg13g2_buf_4
 grow_clock_buffers 0.18
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+# The block is routed again after the repair, which moved the worst setup
+# path by 0.5 to 1 ns in earlier rounds, so setup is repaired with a margin
+repair_timing -setup -setup_margin 0.3 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalize with every unchanged cell locked, so that only new and resized
 # cells move and the placement that the repair judged stays as it was
