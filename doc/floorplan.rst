@@ -220,6 +220,14 @@ on short branches of their own:
 * Each line buffer's two clock pins hang on one buffer beside its lane's
   unit gate, ahead of the lane's own tree and group gates.
 
+The tree builder is given ``sg13g2_buf_4`` and ``sg13g2_buf_8`` for its
+branches and ``sg13g2_buf_16`` for its roots, but it still puts the largest
+buffer on its level buffers and on the delay chains that balance the ungated
+registers against the gated ones. ``flow/clock_sizing.tcl`` therefore sets
+every tree buffer to ``sg13g2_buf_8`` and grows to ``sg13g2_buf_16`` only
+those whose loads see more than 0.15 ns of slew at the slow corner, so the
+tree's power follows its load.
+
 The flow then reads the constraints again with ``clock_tree_built`` set
 (``flow/post_cts.tcl``) and repairs setup and hold against the propagated
 clocks. The SRAMs are no sinks of the tree, so the mean arrival that the port
@@ -238,13 +246,15 @@ from it, and the flow prints it after the tree and after routing.
      - Least lead, slow corner
      - Least lead, fast corner
    * - Banks
-     - 1.83 ns
-     - 0.91 ns
+     - 1.82 ns
+     - 0.85 ns
    * - Line buffers
-     - 1.09 ns
+     - 1.14 ns
      - 0.51 ns
 
-These figures are from the tree of the current netlist before routing. The
+These figures are from the tree of the current netlist before routing
+(``runs/signoff_v3.rst``); after routing the least leads are 1.175 ns and
+0.482 ns. The
 delay cells of the fallback are therefore not needed.
 
 Scan chains
