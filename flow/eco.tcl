@@ -88,15 +88,14 @@ foreach net [$block getNets] {
 }
 puts "ECO: wiring taken off $nets nets"
 
-# Route again along the guides, updated for the changed cells
+# Route again along the guides, updated for the changed cells. Antennas are
+# repaired on the global routes, as in the flow, so that the detailed router
+# runs once. The round that routed a second time after an antenna repair left
+# 8,330 Metal2 minimum-area violations that the router did not report.
 global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Repair antennas that the new wires broke, and route once more if any were
-if {[check_antennas]} {
-  repair_antennas -ratio_margin 20
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -6,68 +6,74 @@ each against its noise class, codes it with a context-adaptive Rice coder and
 sends length-headed packets on one 64-bit valid/ready stream, while a rate
 loop moves the quantizer step row by row to fit the optical link. It is one
 flat block, `karri_cmp`, on IHP SG13G2, with eight two-port SRAM macros and
-about 37,500 logic cells at `CONTEXTS` = 8.
+about 37,700 logic cells at `CONTEXTS` = 8.
 
 ![Routed block](runs/images/karri_cmp_route.png)
 
 The block is **not signed off**: the whole sign-off run has not yet given
 SIGNOFF PASS. The table gives each target of the specification against its
-measured figure, with the run that measured it. RTL figures come from commit
-aaddc3f (RTL frozen at e6cc652); layout figures name their run record.
+measured figure, with the run that measured it. The current figures come
+from the RTL and testbench of commit f5b3ff6, the flow of commit a770988 up to
+the routed database and the ECO of commit 811fc12 (`runs/signoff_v3.rst`).
 
-| Target (specification) | Measured | Run and commit |
+| Target (specification) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow_1p08V_125C with 5% OCV, setup | WNS -0.442 ns (4 endpoints) on the first routed database; +0.03 ns at global route | `runs/signoff_first.rst`, `runs/route.rst`; RTL e6cc652 |
-| Hold at slow and fast | -0.438 ns slow, -0.107 ns fast (scan inputs beside the banks) | `runs/signoff_first.rst` |
-| Starting utilization 52% | 51.95% (707,184 um2 of cells, 832,683 um2 of macros) | `runs/rtl_freeze.rst`, e6cc652 |
+| 120 MHz at slow_1p08V_125C with 5% OCV, setup | -0.948 ns (5 endpoints) on the routed database before the ECO; -0.150 ns (1 endpoint) after the second ECO round, whose routing failed | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
+| Hold at slow and fast | -0.157 ns slow, -0.037 ns fast before the ECO; met at every corner after the second ECO round | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
+| Starting utilization 52% | 52.08% (711,042 um2 of cells after scan replacement, 832,683 um2 of macros) | floorplan of the current netlist, `runs/signoff_v3.rst` |
 | Outline, north edge 1.6 times the depth | 2,207.52 x 1,379.70 um | `runs/rtl_freeze.rst` |
-| Static IR drop within 3% per rail | not computed: VSS not in one piece on the first routed database | `runs/signoff_first.rst` |
-| Idle standard-cell power at most 15% of full load | 23.6% (11.34 of 48.13 mW): missed | `runs/signoff_first.rst` |
-| Partial load at most 58% of full load | 53.5% (25.76 of 48.13 mW) | `runs/signoff_first.rst` |
-| At least 90% of flops behind clock gates | 99.7% (6,634 of 6,657 flops) on the first routed database | `make gate-share` on the database of `runs/signoff_first.rst`, RTL e6cc652 |
-| Throughput, at most 32,768 cycles a frame | 32,783: missed, see `signoff/pending` | bench workload, aaddc3f |
-| Input register to bank write at most 13 cycles | 10 cycles (11 for the second of two words) | `doc/interface.rst`, RTL simulation at e6cc652 |
-| About 32,000 cells, CONTEXTS 8 to 24 | 37,391 logic cells, 6,664 registers at CONTEXTS = 8 | `runs/sizing.rst`, sign-off `size` at e6cc652 |
-| Bench, mutants, coverage | 12 of 12 runs, mutants 29/30 and 20/20, 100% lines and branches | sign-off `--only` runs at aaddc3f |
-| DRC and LVS (IHP decks, no waiver) | DRC 3 of 3 items with the extra rules, LVS 11 of 11, on the first routed database | `runs/signoff_first.rst` |
+| Static IR drop within 3% per rail | 1.28% on VSS, 0.15% on VDD | whole run before the ECO, `runs/signoff_v3.rst` |
+| Idle standard-cell power at most 15% of full load | 14.1% (5.16 of 36.70 mW) | `--only power` runs on the ECO database, `runs/signoff_v3.rst` |
+| Partial load at most 58% of full load | 54.2% (19.90 of 36.70 mW) | the same |
+| At least 90% of flops behind clock gates | 99.6% (6,644 of 6,671 flops) | `make gate-share` on the ECO database |
+| Throughput, at most 32,768 cycles a frame | 32,771: missed, see `signoff/pending` | bench workload at f5b3ff6 |
+| Input register to bank write at most 13 cycles | 10 cycles (11 for the second of two words) | `doc/interface.rst`, RTL simulation at e6cc652; the pipeline depth is unchanged since |
+| About 32,000 cells, CONTEXTS 8 to 24 | 37,690 logic cells at CONTEXTS = 8 (buffers and ties aside) | sign-off `size` |
+| Bench, mutants, coverage | 12 runs of 16 directed tests, mutants 30 of 30 and 20 of 20, 100% of lines and branches, 24 of 24 gate simulations | whole run before the ECO, `runs/signoff_v3.rst` |
+| DRC and LVS (IHP decks, no waiver) | DRC (862 rules with the extra rules) and LVS 11 of 11 pass before the ECO; after the second ECO round LVS passes and the routing check finds 9,854 minimum-area violations | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
 
 
 ## Status
 
 Closed:
 
-- Specification, interface guide and review table (`doc/`), the bit-exact
-  reference model with its tests, and the golden case.
-- The whole RTL at full size, frozen at e6cc652, and its self-checking bench:
-  every run passes, mutants and coverage pass in CI.
+- Specification, interface guide and review table (`doc/`), with the
+  fourteen review cases; the bit-exact reference model and the ring frame
+  model with their tests, and the golden case.
+- The whole RTL at full size, frozen at e6cc652 and changed since only for
+  the reasons listed in `runs/rtl_freeze.rst` (a checked ring frame, the
+  ring handshake reset, the idle lane gate). The self-checking bench has
+  twelve runs that cover every review case; bench, mutants and coverage pass
+  in CI.
 - Constraints by mode with a reason beside every exception; `signoff
   --early` passes on the placed database in every mode and corner.
 - The floorplan on the outline from 52% starting utilization, the pin file,
-  the power grid with a 40 um macro grid on every SRAM, sixteen scan chains
-  stitched by placement, and the project's clock tree with the SRAM clock
-  pins 1.09 ns ahead of their registers at slow.
-- A routed database with no router or antenna violation, its GDS, and a
-  first whole sign-off run in every mode with every figure recorded.
+  the power grid with a 40 um macro grid on every SRAM (grid and IR drop pass),
+  sixteen scan chains stitched by placement, and the project's clock tree of
+  `sg13g2_buf_8` with the SRAM clock pins at least 1.17 ns ahead of their
+  registers at slow after routing.
+- A routed database and its GDS, an ECO stage on it, and whole sign-off runs
+  in every mode with every figure recorded.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The power grid left the rows between the upper banks without VSS; the fix
-  in `flow/pdn.tcl` needs the flow again from the floorplan, after which grid
-  and IR drop can be judged.
-- Setup and hold misses of up to 0.44 ns, clock slew and port skew at the
-  lane input registers, and a fanout of 16 on one clock buffer. The ECO stage
-  (`flow/eco.tcl`) reroutes the whole block and ends with no router marker,
-  but its slack is worse (setup -1.41 ns, hold -1.28 ns at slow), so the
-  database before the ECO stays the reference (`runs/route.rst`).
-- Idle power at 23.6% of full load: the clock tree is built from
-  `sg13g2_buf_16` only and the lanes' unit gates stay open while enabled.
-- Throughput measured at 32,783 cycles a frame against 32,768.
-- The whole run ended SIGNOFF FAIL (22 checks passed; gatesim and crossings
-  pass since on the same database). Its figures are not yet recorded in
-  `runs/signoff.csv`. The hand-off views (`make views`) have not been checked
-  against a signed-off layout.
+- Setup misses by 0.95 ns before the ECO and 0.15 ns after it, on the path
+  from each lane's `unit_enable` across the block to rate control; hold is
+  met after the ECO. Routing the block again moves that path by about 0.5 ns.
+- The second ECO round's routing has 9,854 minimum-area violations that the
+  router did not report. `flow/eco.tcl` now repairs antennas on the global
+  routes and routes once; this third round ran in `build/flow` but has not
+  been judged by a sign-off run yet.
+- Port skew of 0.86 ns at the scan_out ports, whose chain tails sit deep in
+  lane 1's gated contexts, and clock slew of up to 225 ps at 25 pins of
+  ungated flops on long leaf nets.
+- A few slew and capacitance misses (bank A_DIN pins, merger buffers).
+- Throughput measured at 32,771 cycles a frame against 32,768, from the
+  jitter of the last packets on a quarter-duty link (no growing backlog).
+- No row in `runs/signoff.csv` yet, and the hand-off views (`make views`)
+  have not been checked against a signed-off layout.
 
-
+## Running it
 ## Running it
 
 The test command, which CI runs through `.ci/run`, is
