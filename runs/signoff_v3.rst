@@ -287,3 +287,13 @@ Own checks
 
 The same scan and gate-share runs on the database before the ECO gave the
 same results.
+
+Hand-off views
+--------------
+
+``make views VIEW_SOURCE=.../base VIEWS=build/views-base`` wrote the LEF
+abstract, the netlist, the GDS, a timing model and parasitics for the slow
+and for the fast corner, each corner in a session of its own, and the SDC.
+The sessions read worst setup -0.94 ns and hold -0.16 ns at slow, and setup
++3.26 ns and hold -0.06 ns at fast, in line with the sign-off run. The views
+have not been checked against a signed-off layout or used at a top level.

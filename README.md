@@ -83,13 +83,15 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests (pytest), the sign-off command on the RTL
 and its bench (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 through global placement, `signoff run --early` on the placed database and
-the project's floorplan and scan check. It takes about 30 minutes on this
-machine.
+the project's floorplan and scan check. A fresh clone took 22 minutes on
+this machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, applies the
 ECO, writes the hand-off views into `build/views/`, and runs the whole
 sign-off, the two extra power workloads and the project's own checks. It
-takes several hours.
+takes about four hours: the flow to GDS about 85 minutes on eight threads,
+each ECO round about 45, and the whole sign-off run about 80, most of it in
+DRC.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only its SIGNOFF PASS counts as signed off),
