@@ -89,9 +89,8 @@ foreach net [$block getNets] {
 puts "ECO: wiring taken off $nets nets"
 
 # Route again along the guides, updated for the changed cells. Antennas are
-# repaired on the global routes, as in the flow, so that the detailed router
-# runs once. The round that routed a second time after an antenna repair left
-# 8,330 Metal2 minimum-area violations that the router did not report.
+# repaired on the global routes, as in the flow, and the detailed router runs
+# once.
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

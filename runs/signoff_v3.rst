@@ -228,9 +228,26 @@ machine. The checks that finished:
        capacitance misses remain
 
 In that round the detailed router ran a second time, over the wires of its
-first pass, after an antenna repair, which is the likely source of the
-minimum-area violations (the flow's own routing, done in one pass, has none).
-The third round repairs antennas on the global routes and routes once.
+first pass, after an antenna repair. The third round therefore repaired
+antennas on the global routes and routed once, as the flow does, but the
+minimum-area violations stayed, so the second pass was not their cause:
+
+.. code-block:: text
+
+   signoff run ... -D final=.../eco3 --only structure,equiv,routing,antenna,slack,clocks,electrical,grid
+   FAIL  antenna   2 nets: merger_inst/net14438 on Metal3 (ratio 678.16, at most 200), net15647 on Metal4 (218.57)
+   OPEN  slack     setup -0.148 ns at slow, 1 endpoint (unit_enable of lane 3 into rate control); hold +0.046 ns
+   FAIL  routing   Min_Area 8,326 on Metal2, 1,109 on Metal3, 420 on Metal4; 1 TopMetal1 spacing to VDD
+   OPEN  clocks    port skew 0.855 ns; clock slew 219.1 ps at 24 pins
+   OPEN  electrical  2 slew and 6 capacitance misses
+   PASS  structure, equiv, grid
+
+The flow's own detailed route, in its own session from the global-route
+database, leaves none of these, while every detailed route in the ECO
+session over the whole block does. The cause was not found in this session.
+Until it is, ``make signoff`` runs the ECO and gives its database the checks
+that it changes, but the whole run judges the routed database before the
+ECO.
 
 Power
 -----

@@ -18,8 +18,8 @@ the routed database and the ECO of commit 811fc12 (`runs/signoff_v3.rst`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow_1p08V_125C with 5% OCV, setup | -0.948 ns (5 endpoints) on the routed database before the ECO; -0.150 ns (1 endpoint) after the second ECO round, whose routing failed | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
-| Hold at slow and fast | -0.157 ns slow, -0.037 ns fast before the ECO; met at every corner after the second ECO round | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
+| 120 MHz at slow_1p08V_125C with 5% OCV, setup | -0.948 ns (5 endpoints) on the routed database before the ECO; -0.148 ns (1 endpoint) after the ECO, whose routing fails | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
+| Hold at slow and fast | -0.157 ns slow, -0.037 ns fast before the ECO; met at every corner after the ECO (+0.046 ns) | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
 | Starting utilization 52% | 52.08% (711,042 um2 of cells after scan replacement, 832,683 um2 of macros) | floorplan of the current netlist, `runs/signoff_v3.rst` |
 | Outline, north edge 1.6 times the depth | 2,207.52 x 1,379.70 um | `runs/rtl_freeze.rst` |
 | Static IR drop within 3% per rail | 1.28% on VSS, 0.15% on VDD | whole run before the ECO, `runs/signoff_v3.rst` |
@@ -30,7 +30,7 @@ the routed database and the ECO of commit 811fc12 (`runs/signoff_v3.rst`).
 | Input register to bank write at most 13 cycles | 10 cycles (11 for the second of two words) | `doc/interface.rst`, RTL simulation at e6cc652; the pipeline depth is unchanged since |
 | About 32,000 cells, CONTEXTS 8 to 24 | 37,690 logic cells at CONTEXTS = 8 (buffers and ties aside) | sign-off `size` |
 | Bench, mutants, coverage | 12 runs of 16 directed tests, mutants 30 of 30 and 20 of 20, 100% of lines and branches, 24 of 24 gate simulations | whole run before the ECO, `runs/signoff_v3.rst` |
-| DRC and LVS (IHP decks, no waiver) | DRC (862 rules with the extra rules) and LVS 11 of 11 pass before the ECO; after the second ECO round LVS passes and the routing check finds 9,854 minimum-area violations | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
+| DRC and LVS (IHP decks, no waiver) | DRC (862 rules with the extra rules) and LVS 11 of 11 pass before the ECO; after the ECO the routing check finds 9,855 minimum-area violations and 2 antenna violations | whole run before the ECO and run on the ECO database, `runs/signoff_v3.rst` |
 
 
 ## Status
@@ -60,10 +60,12 @@ Open (each stands in `signoff/pending` with its figure):
 - Setup misses by 0.95 ns before the ECO and 0.15 ns after it, on the path
   from each lane's `unit_enable` across the block to rate control; hold is
   met after the ECO. Routing the block again moves that path by about 0.5 ns.
-- The second ECO round's routing has 9,854 minimum-area violations that the
-  router did not report. `flow/eco.tcl` now repairs antennas on the global
-  routes and routes once; this third round ran in `build/flow` but has not
-  been judged by a sign-off run yet.
+- The ECO reroutes the whole block (this router cannot route only the
+  touched nets of a routed database), and that reroute leaves about 9,850
+  minimum-area violations, which the flow's own routing does not, and 2
+  antenna violations. The cause was not found, so `make signoff` gives the
+  ECO's database only the checks that it changes, and the whole run judges
+  the database before the ECO.
 - Port skew of 0.86 ns at the scan_out ports, whose chain tails sit deep in
   lane 1's gated contexts, and clock slew of up to 225 ps at 25 pins of
   ungated flops on long leaf nets.
