@@ -164,3 +164,30 @@ table explain the runs that decided something.
      - --
      - 0
      - 1,663,090, 56%
+   * - Whole sign-off before the ECO (second sign-off record)
+     - f5b3ff6, a770988
+     - sign-off of the routed database
+     - -0.948
+     - -2.389
+     - -0.157
+     - --
+     - DRC and routing pass
+     - --
+   * - ECO, second round (second sign-off record)
+     - f5b3ff6, 811fc12
+     - whole block routed again, fill, final report
+     - -0.549 (extracted); -0.150 at sign-off
+     - --
+     - +0.017 (extracted)
+     - --
+     - 9,854 minimum-area at sign-off
+     - --
+   * - ECO, third round (second sign-off record)
+     - f5b3ff6, 8656101
+     - antennas on global routes, routed once, final report
+     - -0.543 (extracted); -0.148 at sign-off
+     - --
+     - +0.050 (extracted)
+     - --
+     - 9,855 minimum-area, 2 antenna at sign-off
+     - --
