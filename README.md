@@ -14,7 +14,7 @@ The block is **not signed off**: the whole sign-off run has not yet given
 SIGNOFF PASS. The table gives each target of the specification against its
 measured figure, with the run that measured it. The current figures come
 from the RTL and testbench of commit f5b3ff6, the flow of commit a770988 up to
-the routed database and the ECO of commit 811fc12 (`runs/signoff_v3.rst`).
+the routed database and the ECO of commit 8656101 (`runs/signoff_v3.rst`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
