@@ -65,3 +65,15 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 32768
+
+# outline fixed at RTL freeze: 52% starting utilization, north edge 1.6 times the depth
+[[goal]]
+figure = "die_area_um2"
+min = 3045000
+max = 3046000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.595
+max = 1.605
