@@ -174,18 +174,21 @@ for a row of one lane while the merger is idle, the output FIFO is empty and
    * - last word of the row written to the bank
      - 10, or 11 when two words fall due together
    * - descriptor visible to the merger
-     - after edge 10
+     - after edge 11
    * - header beat on ``out_valid``
-     - after edge 17, so edge 18 can transfer it
+     - after edge 18, so edge 19 can transfer it
    * - first payload beat on ``out_valid``
      - 2 cycles after the header beat
    * - each further beat of the packet
      - 2 cycles after the previous beat
 
 These figures were measured in an RTL simulation with the kit's functional
-SRAM models, one lane at full rate and ``out_ready`` held high. The lane part
-is fixed by its pipeline. The merger part grows while other lanes' packets are
-being sent or the output FIFO is full.
+SRAM models, on row 0 of lane 0 in the golden case (every lane at full rate,
+``out_ready`` held high), where the merger starts at lane 0. The lane
+registers its outputs to the shared units, so the merger sees a descriptor one
+cycle after the lane's FIFO holds it. The lane part is fixed by its pipeline.
+The merger part grows while other lanes' packets are being sent or the output
+FIFO is full.
 
 Output FIFO
 ~~~~~~~~~~~

@@ -431,23 +431,31 @@ Merger
 ~~~~~~
 
 The merger serves the lanes round-robin, one whole packet at a time, among the
-lanes whose descriptor FIFO is not empty. After reset the search starts at lane
-0, and after serving lane ``n`` it starts at lane ``n + 1``. Bank read data is
-registered beside the bank. The stream leaves through an output FIFO of 8
-beats beside the stream pins. The merger only starts a bank read when a beat
-of FIFO space is reserved for it, so ``out_ready`` reaches only registers near
-the pins. Each bank has one read port, so a packet's payload leaves at most
-one beat every two cycles, twice the link's rate.
+lanes whose descriptor FIFO is not empty. After reset the search starts at
+lane 0, and after serving lane ``n`` it starts at lane ``n + 1``. Each lane
+presents the head of its descriptor FIFO from registers, one cycle after the
+FIFO changes. After it pops a lane's descriptor, the merger passes that lane
+over for two cycles, until the registered head shows the next descriptor. Bank
+read data is registered beside the bank. The stream leaves through an output
+FIFO of 8 beats beside the stream pins. The merger only starts a bank read
+when a beat of FIFO space is reserved for it, so ``out_ready`` reaches only
+registers near the pins. Each bank has one read port, so a packet's payload
+leaves at most one beat every two cycles, twice the link's rate.
 
 Rate control
 ------------
 
 Rate control keeps one exponent ``e`` for each lane and decides it when each
-row starts, as the row's first pixel enters the lane. It judges the last
-closed row by its length in words ``L``, together with the lane's bank fill
-``F`` and descriptor count ``D`` at that moment. When pixels arrive without
-gaps, row ``r`` is still in the lane's pipeline at that moment, so the
-decision for row ``r + 1`` judges row ``r - 1``.
+row starts, as the row's first pixel enters the lane. The lane registers its
+row start, closed rows, fill and descriptor count before they cross to rate
+control, so a decision sees the lane as it stood in the cycle in which the
+row's first pixel was in the input register (L0). It judges the last row
+whose descriptor the lane had pushed before that cycle, by its length in
+words ``L``, together with the lane's bank fill ``F`` and descriptor count
+``D`` of that cycle. The decision is made while the first pixel is in L1, and
+the new exponent applies from that pixel on. When pixels arrive without gaps,
+row ``r`` is still in the lane's pipeline at that moment, so the decision for
+row ``r + 1`` judges row ``r - 1``.
 
 * If the previous decision changed ``e``, this one keeps it (hold for one
   row), so that only rows coded at the current exponent are judged.
@@ -475,16 +483,17 @@ a valid pixel, its packer is flushed, its descriptor FIFO is empty and its bank
 is drained. Inside a frame means from the sof that starts it to its last
 pixel, so a lane is never empty in the gap between two rows of a frame.
 
-The lane's unit clock gate is open while the lane is not empty, or while it
-is enabled and a pixel is on its port or in its input register. An empty
-lane that sees no pixel has its unit gate closed, enabled or not, and its
-outputs to the shared units held at zero by the registered isolation enable
-that drives the gate. The input register (L0) runs on the free clock, so the
-first pixel of a frame is taken while the gate opens: a pixel on the port
-opens the gate for the next cycle, in which the pixel moves from L0 into L1.
-Setting the enable releases the lane within two cycles of the write. A sof
-that reaches the lane in those two cycles may or may not start a frame, so
-the host should enable a lane before its frame starts.
+The lane's unit clock gate is open while the lane is not empty, or while it is
+enabled and a pixel is on its port or in its input register. An empty lane
+that sees no pixel has its unit gate closed, enabled or not. Its outputs to
+the shared units leave it from registers behind the unit gate. They load zero
+while the lane is empty and takes no pixel, so they hold zero while the gate
+is closed. The input register (L0) runs on the free clock, so the first pixel
+of a frame is taken while the gate opens: a pixel on the port opens the gate
+for the next cycle, in which the pixel moves from L0 into L1. Setting the
+enable releases the lane within two cycles of the write. A sof that reaches
+the lane in those two cycles may or may not start a frame, so the host should
+enable a lane before its frame starts.
 
 A lane that is disabled and empty takes no pixel into L0. A disabled lane
 that still drains takes them into L0, and the framer drops them.

@@ -438,7 +438,9 @@ def rate_decision(exponent, previous_changed, length, fill, descriptors, setting
     """Return (exponent, changed) for the row that starts now.
 
     length is the last closed row's length in words (0 before the first),
-    fill the bank fill and descriptors the descriptor count at this moment.
+    fill the bank fill and descriptors the descriptor count, all as the lane
+    stood in the cycle in which the row's first pixel was in its input
+    register.
     """
     if previous_changed:
         target = exponent

@@ -61,6 +61,7 @@ module lane #(
   logic        first_l1;
   logic        last_l1;
   logic        top_l1;
+  logic        row_start_l0;
   logic        sof_error_hit;
 
   logic [15:0] value_l3;
@@ -100,6 +101,7 @@ module lane #(
   logic        fifo_row_closed;
   logic [8:0]  fifo_row_words;
   logic        empty_next;
+  logic        lane_busy;
 
   // Open the unit gate while the lane is busy, or while it is enabled and a
   // pixel is on the port or in the input register. An enabled lane with no
@@ -108,7 +110,7 @@ module lane #(
   // which a pixel moves from L0 into L1, before empty has fallen.
   // A cleared enable also opens the gate until the framer has forgotten the
   // last complete frame, so that a pixel after a later enable is not taken as
-  // a missing sof. The same register isolates the outputs to the shared units.
+  // a missing sof.
   assign unit_enable_next = ~empty_next | (cfg_enable & (pix_valid | valid_l0)) | (~cfg_enable & frame_done);
 
   // The input register takes pixels while the lane is enabled or still inside
@@ -163,7 +165,8 @@ module lane #(
     .top           (top_l1),
     .in_frame      (in_frame),
     .frame_done    (frame_done),
-    .sof_error_hit (sof_error_hit)
+    .sof_error_hit (sof_error_hit),
+    .row_start     (row_start_l0)
   );
 
   // Stage valids and frame marks L2 to L8
@@ -356,13 +359,34 @@ module lane #(
     end
   end
 
-  // Isolate the outputs to the shared units
-  assign row_start = unit_enable & valid[1] & first_l1;
-  assign row_closed = unit_enable & fifo_row_closed;
-  assign row_words = {9{unit_enable}} & fifo_row_words;
-  assign fill = {10{unit_enable}} & fifo_fill;
-  assign desc_count = {5{unit_enable}} & fifo_count;
-  assign desc_valid = unit_enable & fifo_desc_valid;
-  assign desc_data = {38{unit_enable}} & fifo_desc_data;
+  // Register the outputs to the shared units.
+  // Each leaves the lane from its own flop, because these nets cross the
+  // block. The descriptor outputs load zero while the lane is empty, and
+  // row_start rises only for a pixel that the framer takes, so every output
+  // holds zero whenever the unit gate is closed. row_start is taken from the
+  // framer's decision at L0, so that rate control still sees it as the row's
+  // first pixel enters L1 and the new exponent is in place for that pixel's
+  // round and shift.
+  assign lane_busy = ~empty_next;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_start <= 1'b0;
+      row_closed <= 1'b0;
+      row_words <= '0;
+      fill <= '0;
+      desc_count <= '0;
+      desc_valid <= 1'b0;
+      desc_data <= '0;
+    end else begin
+      row_start <= row_start_l0;
+      row_closed <= lane_busy & fifo_row_closed;
+      row_words <= {9{lane_busy}} & fifo_row_words;
+      fill <= {10{lane_busy}} & fifo_fill;
+      desc_count <= {5{lane_busy}} & fifo_count;
+      desc_valid <= lane_busy & fifo_desc_valid;
+      desc_data <= {38{lane_busy}} & fifo_desc_data;
+    end
+  end
 
 endmodule

@@ -16,7 +16,8 @@ module lane_framer (
   output logic       top,
   output logic       in_frame,
   output logic       frame_done,
-  output logic       sof_error_hit
+  output logic       sof_error_hit,
+  output logic       row_start
 );
 
   localparam logic [7:0] LAST_COLUMN = 8'd255;
@@ -46,6 +47,7 @@ module lane_framer (
   assign pixel_column = start ? 8'd0 : next_column;
   assign pixel_row = start ? 7'd0 : next_row;
   assign frame_end = take & (pixel_column == LAST_COLUMN) & (pixel_row == LAST_ROW);
+  assign row_start = accept & (pixel_column == 8'd0);
 
   // Track the frame
   always_ff @(posedge clk or negedge rst_n) begin

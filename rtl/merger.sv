@@ -96,7 +96,9 @@ module merger (
     .gated_clk   (unit_clk)
   );
 
-  // Pick the next lane round-robin, skipping a lane whose pop is still pending
+  // Pick the next lane round-robin, skipping a popped lane for two cycles.
+  // The lane registers its descriptor outputs, so they show the popped head
+  // in the cycle after the pop and the next head only in the cycle after that.
   assign held = pop_q | blocked_q;
 
   always_comb begin
@@ -151,7 +153,7 @@ module merger (
         next_lane_q <= token_lane + 2'd1;
       end
 
-      // Hold a popped lane off for two cycles until its new head shows
+      // Hold a popped lane off until its registered head has moved on
       pop_q <= packet_done ? (4'b0001 << token_lane) : 4'd0;
       blocked_q <= pop_q;
     end
