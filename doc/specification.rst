@@ -714,6 +714,37 @@ two can fall due in one cycle: a row's last full word with its padded last
 word, or at an early sof the old row's padded word with the new frame's first
 word.
 
+Throughput
+----------
+
+The block sustains the input rate: four lanes that each present a sof every
+32,768 cycles and a pixel in every cycle. The sustained frame period is that
+input period, and it counts only for a run of back-to-back frames in which
+every frame reaches the stream complete and bit-exact, no row is truncated, no
+frame is skipped, and the lag of every frame stays within the bound below. The
+lag of a frame is the number of cycles from its last pixel at the pins, on any
+lane, to its last beat on the stream. The sustained frame period must be at
+most 32,768 cycles.
+
+The bound follows from what the block can hold. Once a frame's last pixel has
+passed the lane pipeline, every beat of the frame that has not left is in a
+bank, a descriptor FIFO or the output FIFO. A lane holds at most 512 words
+and 16 descriptors, which make 16 header beats and at most (512 + 16) / 2 =
+264 payload beats, because a packet of odd length pads its last beat. The four
+lanes and the 8 beats of the output FIFO therefore hold at most 4 x 280 + 8 =
+1,128 beats, and a link that accepts a beat in a quarter of the cycles takes
+them in 4,512 cycles. The pipeline adds at most 13 cycles from the input
+register to the bank write, and a few more to close the descriptor and pass
+the merger's read pipeline, which 32 cycles cover. The bound is 4,544 cycles.
+
+The merger may send a packet of the next frame between two packets of the
+frame, but only from a lane that has already sent all its rows of the frame,
+and one in each round. With rows of similar length in every lane, as the row
+budget gives, each round sends about as much from every lane as from the lane
+that finishes last, so no more than the 1,128 beats leave ahead of the frame's
+last beat. A lag above the bound means that the link no longer keeps up with
+the coded rate.
+
 Memories
 --------
 

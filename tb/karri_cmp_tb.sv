@@ -19,10 +19,15 @@ module karri_cmp_tb;
   localparam logic [31:0] FILL_MASK  = 32'h03FF_03FF;
 
   localparam int FRAME_PIXELS = 128 * 256;
+  localparam int WORKLOAD_FRAMES = 8;
+
+  // Stream lag bound of the specification's throughput section, in cycles
+  localparam longint LAG_BOUND = 4544;
 
   localparam int READY_HIGH    = 0;
   localparam int READY_QUARTER = 1;
   localparam int READY_LOW     = 2;
+  localparam int READY_DUTY    = 3;
 
   // Clocks and pins
   real  period_ns = 8.333;
@@ -62,6 +67,8 @@ module karri_cmp_tb;
   int    seed = 1;
   int    ready_mode = READY_HIGH;
   logic [31:0] ready_state = 32'h1234_5678;
+  int    link_duty = 25;
+  int    link_stop = 0;
   int    drive_position [4];
   int    lanes_done = 0;
   bit    stop_lanes = 0;
@@ -153,6 +160,7 @@ module karri_cmp_tb;
     case (ready_mode)
       READY_HIGH:    out_ready = 1'b1;
       READY_QUARTER: out_ready = (ready_state[9:8] == 2'b00);
+      READY_DUTY:    out_ready = (int'(ready_state[15:0]) * 100 < link_duty * 65536);
       default:       out_ready = 1'b0;
     endcase
   end
@@ -473,29 +481,56 @@ module karri_cmp_tb;
     return last;
   endfunction
 
-  // Print the mean cycles per frame at the stream, from the last beat of
-  // frame first to the last beat of frame last
-  task automatic report_frame_cycles(int first, int last, bit figure);
-    longint first_end;
-    longint last_end;
-    longint frames;
-    first_end = scoreboard.frame_end_cycle[first];
-    last_end = scoreboard.frame_end_cycle[last];
-    frames = longint'(last - first);
-    for (int f = 0; f <= last; f++) begin
-      $display("[%0t] %s: last beat of frame %0d at cycle %0d, %0d cycles after its last pixel", $time, test_name,
-               f, scoreboard.frame_end_cycle[f], scoreboard.frame_end_cycle[f] - input_end(f));
-      if (f > 0)
-        $display("[%0t] %s: frame %0d took %0d cycles at the stream", $time, test_name, f,
-                 scoreboard.frame_end_cycle[f] - scoreboard.frame_end_cycle[f - 1]);
+  // Check that each lane sent all 128 rows of every frame, none truncated, and
+  // hold the lag of each whole frame, from its last pixel to its last beat,
+  // to the bound
+  task automatic check_frames(int frames, logic [3:0] lanes);
+    int rows;
+    bit whole;
+    longint lag;
+    for (int n = 0; n < 4; n++)
+      if (lanes[n] && scoreboard.truncated_packets[n] != 0)
+        fail($sformatf("lane %0d: %0d truncated rows", n, scoreboard.truncated_packets[n]));
+
+    for (int f = 0; f < frames; f++) begin
+      whole = 1;
+      for (int n = 0; n < 4; n++) begin
+        rows = scoreboard.frame_packets(n, f);
+        if (lanes[n] && rows != 128) begin
+          fail($sformatf("lane %0d frame %0d: %0d of 128 rows sent", n, f, rows));
+          whole = 0;
+        end
+      end
+      if (!whole)
+        continue;
+      lag = scoreboard.frame_end_cycle[f] - input_end(f);
+      $display("[%0t] %s: frame %0d last pixel at cycle %0d, last beat at cycle %0d, lag %0d cycles", $time,
+               test_name, f, input_end(f), scoreboard.frame_end_cycle[f], lag);
+      if (lag > LAG_BOUND)
+        fail($sformatf("frame %0d: last beat %0d cycles after its last pixel, above the bound of %0d", f, lag,
+                       LAG_BOUND));
     end
-    if (first_end < 0 || last_end < 0) begin
-      fail("frame end cycles missing");
-    end else if (figure) begin
-      $display("FIGURE frame_cycles %0d", (last_end - first_end + frames / 2) / frames);
-    end else begin
-      $display("[%0t] %s: mean cycles per frame %0d", $time, test_name, (last_end - first_end) / frames);
+  endtask
+
+  // Print the input frame period, only when every check has passed
+  task automatic report_frame_period(int frames, int expected_packets);
+    longint span;
+    longint period;
+    period = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (sof_cycle[n].size() != frames)
+        continue;
+      span = sof_cycle[n][frames - 1] - sof_cycle[n][0];
+      if ((span + frames - 2) / (frames - 1) > period)
+        period = (span + frames - 2) / (frames - 1);
     end
+    if (total_errors() != 0 || period == 0 || scoreboard.missing_rows(0) != 0
+        || scoreboard.packets_checked < expected_packets) begin
+      $display("[%0t] %s: no frame period figure, %0d errors", $time, test_name, total_errors());
+      return;
+    end
+    $display("[%0t] %s: %0d frames sustained at one sof every %0d cycles", $time, test_name, frames, period);
+    $display("FIGURE frame_cycles %0d", period);
   endtask
 
   task automatic print_lengths();
@@ -539,31 +574,43 @@ module karri_cmp_tb;
     start_up();
     write_steps(steps);
     write_register(CTRL, 32'hF);
-    ready_mode = READY_QUARTER;
-    $display("[%0t] workload: four lanes, five frames, link at a quarter duty", $time);
+
+    // Slow the link with +link_duty (percent of cycles ready), or stop it
+    // after the last pixel with +link_stop (cycles), to see the checks below
+    // fail
+    link_stop = 0;
+    void'($value$plusargs("link_duty=%d", link_duty));
+    void'($value$plusargs("link_stop=%d", link_stop));
+    ready_mode = (link_duty == 25) ? READY_QUARTER : READY_DUTY;
+    $display("[%0t] workload: four lanes, %0d frames, link ready in %0d%% of cycles", $time, WORKLOAD_FRAMES,
+             link_duty);
     fork
-      drive_frames(0, CONTENT_NATURAL, 0, 5);
-      drive_frames(1, CONTENT_NATURAL, 0, 5);
-      drive_frames(2, CONTENT_NATURAL, 0, 5);
-      drive_frames(3, CONTENT_NATURAL, 0, 5);
+      drive_frames(0, CONTENT_NATURAL, 0, WORKLOAD_FRAMES);
+      drive_frames(1, CONTENT_NATURAL, 0, WORKLOAD_FRAMES);
+      drive_frames(2, CONTENT_NATURAL, 0, WORKLOAD_FRAMES);
+      drive_frames(3, CONTENT_NATURAL, 0, WORKLOAD_FRAMES);
       begin
-        for (int f = 0; f < 5; f++) begin
+        for (int f = 0; f < WORKLOAD_FRAMES; f++) begin
           wait_position(0, f, 127);
           $display("[%0t] workload: frame %0d sent, %0d packets checked", $time, f,
                    scoreboard.packets_checked);
         end
       end
     join
+    if (link_stop > 0) begin
+      $display("[%0t] workload: link stopped for %0d cycles", $time, link_stop);
+      ready_mode = READY_LOW;
+      wait_cycles(link_stop);
+      ready_mode = (link_duty == 25) ? READY_QUARTER : READY_DUTY;
+    end
     drain();
     check_status(16'h00F0, 16'hFFFF, "after the workload");
     check_exponent_register();
     print_lengths();
-    check_input_frames(5);
-
-    // Measure from the end of frame 1, because frame 0 carries the start-up
-    // of the rate loop
-    report_frame_cycles(1, 4, 1);
-    finish_run(4 * 5 * 128);
+    check_input_frames(WORKLOAD_FRAMES);
+    check_frames(WORKLOAD_FRAMES, 4'hF);
+    report_frame_period(WORKLOAD_FRAMES, 4 * WORKLOAD_FRAMES * 128);
+    finish_run(4 * WORKLOAD_FRAMES * 128);
   endtask
 
   // Clock running, lanes enabled, nothing to do
@@ -611,7 +658,7 @@ module karri_cmp_tb;
     check_status(16'h00F0, 16'hFFFF, "after the partial load");
     if (scoreboard.packets_per_lane[2] != 0 || scoreboard.packets_per_lane[3] != 0)
       fail("packets from disabled lanes");
-    report_frame_cycles(0, 1, 0);
+    check_frames(2, 4'h3);
     finish_run(2 * 2 * 128);
   endtask
 
@@ -2042,12 +2089,10 @@ module karri_cmp_tb;
     string list;
     string runs [$];
     longint limit_ns;
-    limit_ns = 0;
     list = "workload";
     void'($value$plusargs("test=%s", list));
     split_runs(list, runs);
-    foreach (runs[i])
-      limit_ns += (runs[i] == "workload") ? 64'd2_500_000 : 64'd4_000_000;
+    limit_ns = 64'd4_000_000 * longint'(runs.size());
     #(limit_ns * 1.0);
     $display("MISMATCH %0t watchdog: run did not finish", $time);
     $display("BENCH FAIL");
