@@ -11,7 +11,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/base
 STAMPS = /usr/bin/python3 flow/stamps.py
 
-.PHONY: synth constraints outline floorplan place-gp place cts route final eco views picture report-paths check-floorplan clean-flow
+.PHONY: synth constraints outline floorplan place-gp place cts route final eco views picture picture-units report-paths check-floorplan clean-flow
 
 synth:
 	$(STAMPS) restore $(WORK)
@@ -79,6 +79,14 @@ picture:
 	mkdir -p $(dir $(PICTURE))
 	klayout -zz -rd gds=$(VIEW_SOURCE)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 		-rd png=$(PICTURE) -r flow/picture.py
+
+# Placement coloured by unit, to compare the floorplan with the data flow
+PICTURE_UNITS ?= runs/images/karri_cmp_units.png
+PICTURE_UNITS_ODB ?= $(RESULTS)/3_place.odb
+picture-units:
+	test -f $(PICTURE_UNITS_ODB)
+	mkdir -p $(dir $(PICTURE_UNITS))
+	openroad -python -exit -no_splash -threads 1 flow/picture_units.py $(PICTURE_UNITS_ODB) $(PICTURE_UNITS)
 
 # Worst paths by class on the placed design
 report-paths: place
