@@ -11,7 +11,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/base
 STAMPS = /usr/bin/python3 flow/stamps.py
 
-.PHONY: synth constraints outline floorplan place-gp place cts route final eco views picture picture-units report-paths check-floorplan clean-flow
+.PHONY: synth constraints outline floorplan place-gp place cts route final eco views views-power read-views picture picture-units report-paths check-floorplan clean-flow
 
 synth:
 	$(STAMPS) restore $(WORK)
@@ -60,18 +60,52 @@ eco: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(abspath $(ECO_RESULTS))
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# Hand-off views: each corner's timing model and parasitics in a session of its own
+# Hand-off views: each corner's timing model and parasitics in a session of its own,
+# then the abstract and netlists, then each mode's constraints on both corners
 VIEWS ?= build/views
 VIEW_SOURCE ?= $(RESULTS)
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS)) VIEW_SOURCE=$(abspath $(VIEW_SOURCE))
+POWER_REPORTS ?= build/signoff
 views:
 	test -f $(VIEW_SOURCE)/6_final.odb
+	rm -rf $(VIEWS)/sdc $(VIEWS)/karri_cmp*
 	mkdir -p $(VIEWS)/sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW=slow VIEWS_DIR=$(abspath $(VIEWS)) VIEW_SOURCE=$(abspath $(VIEW_SOURCE))
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW=fast VIEWS_DIR=$(abspath $(VIEWS)) VIEW_SOURCE=$(abspath $(VIEW_SOURCE))
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract CORNERS=slow VIEW=abstract VIEWS_DIR=$(abspath $(VIEWS)) VIEW_SOURCE=$(abspath $(VIEW_SOURCE))
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW=fast
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_abstract CORNERS=slow VIEW=abstract
+	for mode in func shift capture; do \
+		$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$mode CORNERS="slow fast" VIEW=$$mode || exit 1; \
+	done
 	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/karri_cmp.gds
-	cp constraints/*.sdc $(VIEWS)/sdc/
+	if ls $(foreach test,workload idle partial,$(POWER_REPORTS)/power-$(test)/report.json) >/dev/null 2>&1; then \
+		/usr/bin/python3 scripts/power_table.py --reports $(POWER_REPORTS) --database $(VIEW_SOURCE)/6_final.odb \
+			--out $(VIEWS)/karri_cmp_power.csv; \
+	else \
+		echo "Views: no power table, because $(POWER_REPORTS) lacks a power run of each workload"; \
+	fi
 	ls -l $(VIEWS) $(VIEWS)/sdc
+
+# Power table alone, once the three power runs have finished
+views-power:
+	/usr/bin/python3 scripts/power_table.py --reports $(POWER_REPORTS) --database $(VIEW_SOURCE)/6_final.odb \
+		--out $(VIEWS)/karri_cmp_power.csv
+
+# Read the views back as a top level would, against the database they came from
+READ_DIR ?= build/views-read
+READ_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/read_views.tcl VIEWS_DIR=$(abspath $(VIEWS)) \
+	VIEW_SOURCE=$(abspath $(VIEW_SOURCE)) READ_DIR=$(abspath $(READ_DIR))
+read-views:
+	mkdir -p $(READ_DIR)
+	for corner in slow fast; do \
+		$(READ_RUN) RUN_LOG_NAME_STEM=read_$${corner}_database CORNERS=$$corner READ_STEP=database || exit 1; \
+		$(READ_RUN) RUN_LOG_NAME_STEM=read_$${corner}_model CORNERS=$$corner READ_STEP=model || exit 1; \
+	done
+	$(READ_RUN) RUN_LOG_NAME_STEM=read_abstract CORNERS=slow READ_STEP=abstract
+	$(READ_RUN) RUN_LOG_NAME_STEM=read_supply CORNERS=slow READ_STEP=supply
+	for mode in func shift capture; do \
+		$(READ_RUN) RUN_LOG_NAME_STEM=read_$$mode CORNERS="slow fast" READ_STEP=sdc MODE=$$mode || exit 1; \
+	done
+	klayout -zz -rd gds=$(VIEWS)/karri_cmp.gds -r scripts/read_gds.py
 
 # Picture of the final layout for the run records
 PICTURE ?= runs/images/karri_cmp_route.png
