@@ -117,10 +117,12 @@ proc write_mode_sdc {mode_sdc path} {
   puts $handle "# Karri-CMP $mode mode, resolved on the routed database"
   puts $handle ""
   puts $handle "# Written by flow/views.tcl (make views) from $mode_sdc and the files it"
-  puts $handle "# reads, on $::env(VIEW_SOURCE)/6_final.odb. Every clock is propagated."
-  puts $handle "# Port budgets count from the mean clock arrival at the registers: each"
-  puts $handle "# -reference_pin names the register clock pin nearest that mean at both"
-  puts $handle "# corners. Worst slack in the writing session:"
+  puts $handle "# reads, on the routed database"
+  puts $handle "#   $::env(VIEW_SOURCE)/6_final.odb"
+  puts $handle "# with both corners' parasitics. Every clock is propagated. Port budgets"
+  puts $handle "# count from the mean clock arrival at the registers: each -reference_pin"
+  puts $handle "# names the register clock pin nearest that mean at both corners."
+  puts $handle "# Worst slack in the writing session:"
   foreach figure $figures {
     puts $handle "#   $figure"
   }

@@ -14,9 +14,9 @@ set block [ord::get_db_block]
 if {$view eq "abstract"} {
 
   # Keep only the TopMetal1 straps as supply pins. The grid also leaves a
-  # 0.2 um pin of each supply at both ends of every Metal5 strap, on the east
-  # and west edges, and a short TopMetal1 pin at both ends of every strap.
-  # The change stays in this session and never reaches the database.
+  # 0.2 um pin wherever a Metal5 strap meets the east or west edge, and a
+  # short TopMetal1 pin at both ends of every strap. The change stays in this
+  # session and never reaches the database.
   foreach name {VDD VSS} {
     set bterm [$block findBTerm $name]
     set straps {}

@@ -272,9 +272,9 @@ if {$step eq "abstract"} {
   exit
 }
 
-# Netlist with supplies: every cell's supply pins on the two supply nets
+# Netlist with supplies: every cell's supply pins on the two supply nets. No
+# Liberty is read, because the linker then keeps only the Liberty's ports.
 if {$step eq "supply"} {
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_tech_lefs
   read_verilog $views/karri_cmp_supply.v
   link_design karri_cmp
