@@ -1,0 +1,577 @@
+Karri-CMP integration guide
+===========================
+
+Karri-CMP is a flat hard block, ``karri_cmp``, of 2,207.52 x 1,379.70 um on
+IHP SG13G2. It is routed on Metal1 to TopMetal1 and leaves TopMetal2 to the
+chip. The imager back-end ASIC carries two instances, one for each sensor
+half. Each takes four pixel lanes from the calibration block and sends one
+64-bit packet stream to the optical link, and the two instances share the
+register ring, the ring of the first feeding the second. This guide gives
+what you need to place, connect, clock, reset, test and time the block from
+its hand-off views. The behaviour at the ports is in the Karri-CMP
+specification and the Karri-CMP interface guide, and is not repeated here.
+
+Hand-off views
+--------------
+
+``make views VIEW_SOURCE=<results folder>`` builds every view from the routed
+database ``6_final.odb`` in that folder and writes it to ``build/views/``.
+None of them is kept in the repository. ``make read-views`` then reads them
+back as described in `Reading the views back`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``karri_cmp.gds``
+     - Layout, a copy of the flow's final GDS, with the layouts of the
+       standard cells and of the eight SRAM macros merged in and the fill
+       cells placed. It holds no metal density fill.
+   * - ``karri_cmp.lef``
+     - Abstract: outline, signal pins, the TopMetal1 straps as the supply
+       pins, and an obstruction over the whole outline on Metal1 to TopMetal1.
+   * - ``karri_cmp_slow.lib``, ``karri_cmp_fast.lib``
+     - Timing models at slow_1p08V_125C and at fast_1p32V_m40C, each written
+       in a session that loaded only its own corner. The fast model uses the
+       kit's fast_1p32V_m55C views of the SRAMs, the kit's nearest fast
+       corner for them.
+   * - ``karri_cmp.v``
+     - Netlist for timing and simulation, without the fill cells.
+   * - ``karri_cmp_supply.v``
+     - The same netlist with ``VDD`` and ``VSS`` ports and every cell's
+       supply pins connected, for your LVS.
+   * - ``karri_cmp_slow.spef``, ``karri_cmp_fast.spef``
+     - Parasitics extracted with the kit's rules, with the capacitance
+       scaled by 1.12 for maximum RC and 0.88 for minimum RC.
+   * - ``sdc/karri_cmp_func.sdc``, ``sdc/karri_cmp_shift.sdc``,
+       ``sdc/karri_cmp_capture.sdc``
+     - Constraints of each mode as they resolve on the routed database,
+       standing alone, with the reason for every exception as a comment.
+   * - ``karri_cmp_pins.csv``
+     - Every pin with its direction, edge, layer, centre (x, y in um) and
+       place along its edge.
+   * - ``karri_cmp_power.csv``
+     - Power of the three workloads, collected from the sign-off power runs
+       by ``scripts/power_table.py``. It is written only when those runs
+       exist, and ``make views-power`` writes it on its own afterwards.
+
+The constraint files are written by running each mode's constraints in
+``constraints/`` on the database with both corners' parasitics and propagated
+clocks, and writing what the timer holds after every command under the
+comments that stand above that command. Each file's header gives the worst
+slack that the writing session found, so you can see at once whether your own
+reading agrees.
+
+Instantiating the block
+-----------------------
+
+Place the block so that its north edge faces the data spine: in R0 with the
+spine above the block, or in MX with the spine below it. Both keep lane 0 in
+the west and the stream in the east, as the spine expects. MY and R180 would
+reverse the order of the lanes along the spine.
+
+The abstract blocks every layer from Metal1 to TopMetal1 over the whole
+outline, so your router reaches the signal pins only at the north and west
+edges and crosses the block only on TopMetal2. The east and south edges have
+no pins.
+
+Inside the block nothing is left for you to keep clear. The standard-cell
+rows stop 11.52 um from the east and west edges and 11.34 um from the north
+and south edges. Each SRAM has a halo of 10 um in which the rows are cut, and
+a soft placement blockage keeps the 80 um gap between the two upper banks
+free for wires and buffers. Note that the Metal5 supply straps of the block
+run out to the east and west edges, and the TopMetal1 straps to the north and
+south edges, so keep your own metal on those layers at least the kit's
+spacing away from the outline.
+
+Pins
+----
+
+The north edge carries the pixel lanes, the core clock and the stream in the
+order of the data spine, on Metal2. Each pin is 0.2 um wide and 0.8 um deep.
+The west edge carries the resets, the ring and scan on Metal3, 0.8 um deep
+and 0.2 um wide. The tables give the groups along each edge. The exact
+centre of every pin is in ``karri_cmp_pins.csv``, where the order counts from
+west to east on the north edge and from north to south on the west edge. The
+supply straps follow as rows whose edge is ``area``, counted from west to
+east.
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Order
+     - Pins
+     - x of the first and last pin (um)
+     - Pitch (um)
+   * - 1 to 21
+     - ``pix0_valid``, ``pix0_sof``, ``pix0_class[2:0]``, ``pix0_data[15:0]``
+     - 31.68 to 431.52
+     - 20
+   * - 22 to 42
+     - the same for lane 1
+     - 471.84 to 871.68
+     - 20
+   * - 43
+     - ``clk``
+     - 891.84
+     - --
+   * - 44 to 64
+     - the same for lane 2
+     - 912.00 to 1,311.84
+     - 20
+   * - 65 to 85
+     - the same for lane 3
+     - 1,352.16 to 1,752.00
+     - 20
+   * - 86 to 152
+     - ``out_valid``, ``out_last``, ``out_data[63:0]``, ``out_ready``
+     - 1,785.12 to 2,183.04
+     - about 6
+
+.. list-table:: West edge, north to south
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Order
+     - Pins
+     - y of the first and last pin (um)
+     - Pitch (um)
+   * - 1 to 7
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_in``, ``ring_out``,
+       ``scan_en``, ``test_mode``
+     - 814.80 to 689.64
+     - about 21
+   * - 8 to 39
+     - ``scan_in[k]`` and ``scan_out[k]`` in turn, k = 0 to 15
+     - 668.64 to 21.84
+     - about 21
+
+Within a lane the bits of ``pixN_class`` and ``pixN_data`` run from the most
+significant bit in the west to bit 0 in the east, and so do the bits of
+``out_data``.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps: 58 straps, 3.0 um wide, at
+a pitch of 37.8 um between neighbours, alternating ``VSS`` and ``VDD`` from
+``VSS`` at x = 41.34 um in the west to ``VDD`` at x = 2,195.94 um in the
+east. Every strap runs the full height of the block. Connect every strap to
+your TopMetal2 grid, which crosses the block freely, through TopVia2. The
+SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block, so
+the block has one supply pair.
+
+The static IR drop of the block itself, from its TopMetal1 pins down to the
+cells, was 1.28% on ``VSS`` and 0.15% on ``VDD`` in the last whole sign-off
+run, against the specification's limit of 3% per rail. That figure assumes
+that every strap is held at the supply along its length. The drops of the
+levels add, so the chip's grid down to the straps may drop at most the rest
+of the 3%: 1.72% on ``VSS`` and 2.85% on ``VDD``.
+
+.. list-table:: Static IR drop, final figures
+   :header-rows: 1
+
+   * - Rail
+     - Block (%)
+     - Left to the chip (%)
+     - Run
+   * - ``VDD``
+     - *to be filled from the final sign-off run*
+     -
+     -
+   * - ``VSS``
+     - *to be filled from the final sign-off run*
+     -
+     -
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Source at the chip
+     - func
+     - shift
+     - capture
+   * - ``clk``
+     - north edge, 891.84 um
+     - the chip's pixel clock, on which the calibration block sends and the
+       link receives
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 40 ns
+   * - ``ring_clk``
+     - west edge, 772.80 um
+     - the host's ring clock
+     - 50 ns (20 MHz)
+     - 40 ns
+     - 40 ns
+
+The two clocks are asynchronous in every mode, and the block needs no phase
+relation between them. Uncertainty in the block's own constraints is 0.25 ns
+for setup and 0.05 ns for hold.
+
+The port budgets of the specification count from the mean arrival of the
+clock at the block's registers, not from the clock pin. An input delay of
+3.75 ns on ``pix*`` means that the pixel must be at the pin no later than
+3.75 ns after the clock edge has reached the block's registers on average,
+and the hold budget of 0 ns means that it may change at that moment. The
+same holds for the outputs and for ``ring_clk``. The insertion delay from the
+pin to that mean arrival is in the table. Balance your tree so that ``clk``
+reaches the block's registers together with the registers of the
+calibration block and the link, that is, drive the block's ``clk`` pin
+earlier than your own leaf pins by the insertion delay.
+
+.. list-table:: Insertion delay, pin to the mean arrival at the registers
+   :header-rows: 1
+
+   * - Clock
+     - slow (ns)
+     - fast (ns)
+   * - ``clk``
+     - 3.07
+     - 1.27
+   * - ``ring_clk``
+     - 1.31
+     - 0.57
+
+Because the registers see the clock that much later than the pin, the
+timing models ask for hold times well after the ``clk`` edge at the pin and
+allow setup times below zero. On the pixel inputs the slow model asks for
+1.5 to 2.5 ns of hold and allows setup times of -2.1 to -0.7 ns, and
+``out_ready`` needs 2.4 ns of hold. At the fast corner the pixel hold times
+are 0.7 to 1.1 ns.
+
+The timing models already hold the insertion delay. Each input's setup and
+hold arc and each output's clock-to-output arc counts from the edge at the
+clock pin, so a top level that reads the Liberty view needs no latency of its
+own for the block. The models carry no on-chip variation and no clock
+uncertainty, so apply your own at the top level. The setup and hold arcs are
+single values, and the clock-to-output arcs are tables over the output load.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously, and released through a two-flop
+synchronizer in their own domain. They need no order between them for the
+block's sake, but the ring answers every access with status 3 (core in
+reset) while it sees the core in reset, so release ``rst_n`` first, or both
+together, and then bring up the ring.
+
+* After ``rst_n`` rises, the core leaves reset at the second rising edge of
+  ``clk`` and acts from the third. Pixels before that are ignored, and
+  ``out_valid`` stays low. Every lane comes back disabled, so the host must
+  write ``CTRL`` before any pixel is coded.
+* After ``ring_rst_n`` rises, the ring node leaves reset at the second rising
+  edge of ``ring_clk`` and samples ``ring_in`` from the third. It then arms
+  after 64 consecutive low samples of ``ring_in``, and keeps ``ring_out`` low
+  until then. With both instances in one ring, the host must keep its ring
+  output low for at least 71 ``ring_clk`` cycles after it releases the ring
+  resets, which is 70 plus one for the node ahead of the last.
+
+A reset of one domain alone is allowed in operation.
+
+* A core reset alone clears the lanes, the banks, the output FIFO and every
+  configuration register. A packet that is on the stream is cut: ``out_valid``
+  falls without a transfer, and the link must drop the partial packet. The
+  ring keeps running, frames for the other instance pass unchanged, and an
+  access to this instance is answered with status 3 and never executed, even
+  after the reset.
+* A ring reset alone clears only the ring node's frame logic. ``ring_out`` is
+  low and ``ring_in`` is ignored meanwhile, and the core keeps coding and
+  sending. An access that this node had already issued still completes in the
+  core, but the frame that carried it is cut, so its status is lost. Read the
+  register back to learn whether a write took effect. Note that a ring reset
+  of the first instance also cuts every frame on its way to the second.
+
+In test mode (``test_mode`` high) each reset follows its pin directly,
+without the synchronizer.
+
+Register ring
+-------------
+
+Connect the host's ring output to ``ring_in`` of the first instance, its
+``ring_out`` to ``ring_in`` of the second, and the second's ``ring_out`` back
+to the host. Each node delays the line by one ``ring_clk`` cycle and
+decrements the hop count, and the node that receives a hop count of 0
+executes the access. The host therefore sends hop count 0 for the first
+instance and 1 for the second, and gets the frame back two cycles later with
+the hop count lowered by two. The frame format is in the Karri-CMP
+specification, section Register ring.
+
+The link between the two instances runs from one register to one register
+on ``ring_clk``. All figures in the table count from the ``ring_clk`` edge at
+the block's pin. The clock-to-output and the input requirements come from the
+timing models, and the earliest change of ``ring_out`` from the routed
+database, because the model holds only the latest.
+
+Setup is easy: at the slow corner the link needs 2.95 ns plus 1.17 ns of the
+50 ns period, before your wire and skew. Hold sets the limit. The second
+instance's ``ring_in`` must not change until 0.52 ns (slow) or 0.23 ns (fast)
+after ``ring_clk`` reaches its pin, and the first instance's ``ring_out``
+changes 2.70 ns (slow) or 1.07 ns (fast) after ``ring_clk`` reaches its own
+pin. So ``ring_clk`` may reach the second instance's pin later than the
+first's by at most 2.17 ns at slow and 0.84 ns at fast, less your own hold
+uncertainty and on-chip variation. Route ``ring_clk`` to both instances from
+one point, or run it against the direction of the ring data, so that the
+second instance sees it first.
+
+.. list-table:: Ring link between the two instances
+   :header-rows: 1
+
+   * - Figure
+     - slow (ns)
+     - fast (ns)
+   * - ``ring_out`` clock to output, latest, at 20 fF
+     - 2.95
+     - 1.17
+   * - ``ring_out`` clock to output, earliest
+     - 2.70
+     - 1.07
+   * - ``ring_in`` setup requirement
+     - 1.17
+     - 0.40
+   * - ``ring_in`` hold requirement
+     - 0.52
+     - 0.23
+
+Scan
+----
+
+Every flop of the block is a scan flop on one of 16 chains. A chain stays in
+one clock domain, so no chain needs a lockup latch, and the two domains can
+shift together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - ``scan_in[0]`` to ``scan_in[14]``, out on the same index of
+       ``scan_out``
+     - ``clk``
+     - 439 or 440 (15 chains, 6,593 flops)
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - ``ring_clk``
+     - 78
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 8.333 ns and 50 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns on both
+   * - capture
+     - 0
+     - 1
+     - 40 ns on both
+
+``scan_en`` selects the scan input of every flop and is also the test enable
+of every clock gate, so every gate is open while you shift. ``test_mode``
+makes each reset follow its pin. Tie both low in the mission mode. The scan
+ports are budgeted at a fifth of their clock's period on each side of the
+block (8 ns at 40 ns), and ``scan_out`` is timed with a load of 20 fF. The
+chain lengths above are those of the routed database, and ``make
+read-views`` prints them from the netlist view.
+
+The SRAM macros have no BIST access from outside. Their BIST inputs are tied
+off inside the block and ``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM
+datasheet requires, so the block has no BIST port for you to connect.
+
+Timing at the top level
+-----------------------
+
+Read ``karri_cmp.lef`` and the Liberty view of each corner, and time the
+block as one cell. The timing models hold the functional mode. For the test
+modes, and for a flat check across the boundary, read ``karri_cmp.v`` with
+the SPEF of the corner and the mode's SDC from ``build/views/sdc/``, which
+need no file of the project. The port budgets that the block's sign-off assumes
+are in the Karri-CMP specification, section Interface timing and electrical
+assumptions, with the drivers and loads.
+
+Power
+-----
+
+The table gives the power of the three workloads of the sign-off power runs
+at the typical corner. Standard-cell power is the total less the macros.
+The macros' power and therefore the totals rest on the typical Liberty
+model of the SRAMs and are estimates. The ratios are the specification's
+targets, taken on standard-cell power.
+
+.. list-table:: Power in the run record *Second sign-off* (section Power), ECO database
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW, estimate)
+     - Macros (mW, estimate)
+     - Standard cells (mW)
+     - Share of full load
+     - Limit
+   * - full load (``+test=workload``)
+     - 50.58
+     - 13.88
+     - 36.70
+     - 100%
+     - --
+   * - idle (``+test=idle``)
+     - 5.20
+     - 0.04
+     - 5.16
+     - 14.1%
+     - 15%, met
+   * - partial load, lanes 0 and 1 (``+test=partial``)
+     - 26.65
+     - 6.75
+     - 19.90
+     - 54.2%
+     - 58%, met
+
+.. list-table:: Power, final figures from ``karri_cmp_power.csv``
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW, estimate)
+     - Macros (mW, estimate)
+     - Standard cells (mW)
+     - Share of full load
+     - Limit
+   * - full load
+     - *to be filled from the final power runs*
+     -
+     -
+     -
+     - --
+   * - idle
+     - *to be filled*
+     -
+     -
+     -
+     - 15%
+   * - partial load
+     - *to be filled*
+     -
+     -
+     -
+     - 58%
+
+Reading the views back
+----------------------
+
+``make read-views`` reads each view once with the tool that a top level
+would use, and prints what it compared. It is a reading for the record, not
+a test suite, and it repeats no sign-off check. The figures below come from
+``make views`` and ``make read-views`` with ``NUM_CORES=4`` on the routed
+database ``6_final.odb`` of the base variant that the flow at commit 4710bb8
+built, with the view scripts of commit ac47bff. That database is the one before
+the ECO, and it is not signed off: the writing sessions give a worst setup
+slack of -0.948 ns and a worst hold slack of -0.157 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Reading
+     - Compared
+     - Found
+   * - Abstract and netlist in OpenROAD (``read_lef``, ``read_verilog``,
+       ``link_design``)
+     - instances and ports of the linked netlist against the database, and
+       the LEF outline against the die
+     - 48,667 instances with 8 macros, which is the database's 157,637 less
+       its 108,970 fill cells, and 191 ports (193 with the supplies). Both
+       outlines are 2,207.52 x 1,379.70 um.
+   * - Abstract's layers
+     - pin shapes and obstructions by layer
+     - pins on Metal2 (152), Metal3 (39) and TopMetal1 (58 straps), one
+       obstruction on each of Metal1 to TopMetal1, nothing on TopMetal2
+   * - Pin table against the LEF
+     - every pin shape by name, layer and centre
+     - 249 rows and 249 shapes, none found in only one. In a copy of the
+       table with ``pix0_valid`` moved by one site, the reading listed that
+       pin in both places.
+   * - Supply netlist in OpenROAD
+     - every cell's supply pins
+     - 48,675 pins on ``VDD`` (the SRAMs have two each), 48,667 on ``VSS``,
+       none open
+   * - Scan chains in the netlist
+     - flops from each ``scan_in`` to its ``scan_out``, through buffers
+     - 439 or 440 on chains 0 to 14, 78 on chain 15, each ending on its own
+       ``scan_out``
+   * - Timing models against the database, at each corner with its own SPEF
+     - slack of five inputs (setup and hold) and five outputs, with no
+       derate, uncertainty or driver, on a top level of one instance and on
+       the database itself
+     - setup and hold equal within 1 ps, the model's clock-to-output later
+       by 0.087 ns at slow and 0.036 ns at fast
+   * - Each mode's SDC on the netlist and both SPEFs alone, in OpenROAD
+     - worst setup and hold slack at both corners against the writing
+       session
+     - all twelve figures equal
+   * - GDS in KLayout
+     - outline, SRAM layouts, fill and TopMetal2
+     - outline as the LEF, each SRAM master placed four times with its
+       layout, no shape on a fill layer or on TopMetal2
+
+.. code-block:: text
+
+   Views: 579 statements in .../build/views/sdc/karri_cmp_func.sdc, setup -0.948 ns at slow,
+     hold -0.157 ns at slow, setup 3.215 ns at fast, hold -0.045 ns at fast
+   Read: clk mean arrival at the registers 3.069 ns at slow
+   Read: ring_clk mean arrival at the registers 1.308 ns at slow
+   Read: ring_out earliest change 2.696 ns after the clock edge at the pin, slow
+   Read: slack at the block's ports, slow corner: database, timing model, difference, and the model's arc (ns)
+     pix0_data[0]   setup     9.988    9.988  +0.000   setup -1.655
+     pix0_data[0]   hold     -1.803   -1.803  -0.000   hold 1.803
+     out_ready      hold     -2.436   -2.436  -0.000   hold 2.436
+     ring_in        setup    48.833   48.833  -0.000   setup 1.167
+     ring_in        hold     -0.522   -0.522  +0.000   hold 0.522
+     out_data[0]    output    4.680    4.593  -0.087   clock to output 3.740
+     ring_out       output   47.140   47.054  -0.087   clock to output 2.946
+   Read: largest difference at slow 0.087 ns
+   Read: netlist 48667 instances (8 macros), 191 ports
+   Read: database 157637 instances, 108970 of them fill cells, 193 ports with the two supplies
+   Read: pin table 249 rows, LEF 249 pin shapes, 0 found in one and not the other
+   Read: supply netlist 48667 instances, 193 ports, supply pins on nets: VDD 48675 VSS 48667, unconnected: 0
+   Read: func constraints on the netlist, worst slack against the writing session (ns)
+     slow  setup   -0.948   -0.948
+     slow  hold    -0.157   -0.157
+     fast  setup    3.215    3.215
+     fast  hold    -0.045   -0.045
+   Read: GDS fill shapes by layer: Activ 0, GatPoly 0, Metal1 0, Metal2 0, Metal3 0, Metal4 0, Metal5 0, TopMetal1 0, TopMetal2 0
+   Read: GDS TopMetal2 shapes: 0
+
+The model's clock-to-output is later than the database's by the same amount
+at every output, so it errs on the safe side for setup and is not used for
+hold. The abstract gives the supply pins exactly as the straps are drawn.
+The database also gives the supplies a 0.2 um pin on Metal5 wherever a
+Metal5 strap meets the east or west edge (113 in all). The abstract leaves
+these out, since they lie under its obstruction and the chip connects on
+TopMetal1, but the GDS still carries a ``VDD`` and a ``VSS`` label on Metal5.
+
+The following were not read. The power table was not written, because no
+power run of the three workloads existed beside these views. The models
+were read at ten ports, not at every port. The GDS was not compared shape by
+shape with the database, and no LVS or DRC was run on it here, because
+sign-off does both.
+
+Open items
+----------
+
+*This section is kept for the open items of the hand-off.*
