@@ -409,13 +409,17 @@ assumptions, with the drivers and loads.
 Power
 -----
 
-The table gives the power of the three workloads of the sign-off power runs
-at the typical corner. Standard-cell power is the total less the macros.
-The macros' power and therefore the totals rest on the typical Liberty
+The table gives the power of the three workloads at the typical corner, from
+one ``signoff run --only power`` of each workload on the routed database of
+these views, as ``make views-power`` collected them into
+``karri_cmp_power.csv``. Standard-cell power is the total less the macros.
+The macros' power, and therefore the totals, rest on the typical Liberty
 model of the SRAMs and are estimates. The ratios are the specification's
-targets, taken on standard-cell power.
+targets, taken on standard-cell power. The run record *Second sign-off*
+(section Power) gives the same figures within 0.02 mW on the database after
+the ECO.
 
-.. list-table:: Power in the run record *Second sign-off* (section Power), ECO database
+.. list-table:: Power of the three workloads, database before the ECO
    :header-rows: 1
 
    * - Workload
@@ -425,51 +429,25 @@ targets, taken on standard-cell power.
      - Share of full load
      - Limit
    * - full load (``+test=workload``)
-     - 50.58
+     - 50.56
      - 13.88
-     - 36.70
+     - 36.69
      - 100%
      - --
    * - idle (``+test=idle``)
-     - 5.20
+     - 5.19
      - 0.04
      - 5.16
      - 14.1%
      - 15%, met
    * - partial load, lanes 0 and 1 (``+test=partial``)
-     - 26.65
+     - 26.64
      - 6.75
-     - 19.90
+     - 19.89
      - 54.2%
      - 58%, met
 
-.. list-table:: Power, final figures from ``karri_cmp_power.csv``
-   :header-rows: 1
-
-   * - Workload
-     - Total (mW, estimate)
-     - Macros (mW, estimate)
-     - Standard cells (mW)
-     - Share of full load
-     - Limit
-   * - full load
-     - *to be filled from the final power runs*
-     -
-     -
-     -
-     - --
-   * - idle
-     - *to be filled*
-     -
-     -
-     -
-     - 15%
-   * - partial load
-     - *to be filled*
-     -
-     -
-     -
-     - 58%
+*The figures of the final sign-off run go here when it is made.*
 
 Reading the views back
 ----------------------
@@ -556,6 +534,8 @@ slack of -0.948 ns and a worst hold slack of -0.157 ns at the slow corner.
      fast  hold    -0.045   -0.045
    Read: GDS fill shapes by layer: Activ 0, GatPoly 0, Metal1 0, Metal2 0, Metal3 0, Metal4 0, Metal5 0, TopMetal1 0, TopMetal2 0
    Read: GDS TopMetal2 shapes: 0
+   power table: idle         build/signoff/power-idle/report.json: 5.192 mW in all, 0.036 mW in macros (power check pass)
+   power table: written to build/views/karri_cmp_power.csv
 
 The model's clock-to-output is later than the database's by the same amount
 at every output, so it errs on the safe side for setup and is not used for
@@ -565,9 +545,11 @@ Metal5 strap meets the east or west edge (113 in all). The abstract leaves
 these out, since they lie under its obstruction and the chip connects on
 TopMetal1, but the GDS still carries a ``VDD`` and a ``VSS`` label on Metal5.
 
-The following were not read. The power table was not written, because no
-power run of the three workloads existed beside these views. The models
-were read at ten ports, not at every port. The GDS was not compared shape by
+The power table was written afterwards by ``make views-power``, from the
+three power runs on the same database. Their reports do not name the
+database, because it lies outside this checkout, so the table's database
+column is empty. The following were not read. The models were read at ten
+ports, not at every port. The GDS was not compared shape by
 shape with the database, and no LVS or DRC was run on it here, because
 sign-off does both.
 

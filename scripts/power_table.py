@@ -59,6 +59,8 @@ def main():
     if args.database:
         digest = hashlib.sha256(pathlib.Path(args.database).read_bytes()).hexdigest()
     for label, test, _ in WORKLOADS:
+        if not runs[test][2]:
+            print(f"power table: {label:12s} names no database inside the project, so its source is not shown")
         for name, run_digest in runs[test][2]:
             same = "" if digest is None else (", the views' database" if run_digest == digest else ", not the views' database")
             print(f"power table: {label:12s} ran on {name} ({run_digest[:12]}{same})")
