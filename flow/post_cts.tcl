@@ -4,8 +4,13 @@
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 source $::env(PROJECT_DIR)/flow/clock_lead.tcl
 
-# Split the tree's buffers that drive more than the kit's fanout limit of 8
+# Drive each clock gate's far loads through a buffer beside the gate, and
+# bound the leaf nets: a far group of a buffer's sinks gets its own copy of
+# the buffer, so that no sink lies more than 200 um from its driver. Then
+# split the buffers that drive more than the kit's fanout limit of 8.
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
+buffer_gate_outputs 60
+split_long_clock_nets 200
 split_clock_buffers 8
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
@@ -24,6 +29,11 @@ size_clock_buffers 0.15
 report_sram_clock_lead
 report_worst_slack -max
 report_worst_slack -min
+
+# End each scan chain on a flop whose clock arrives near the port registers' mean
+source $::env(PROJECT_DIR)/flow/scan_ends.tcl
+place_scan_ends 0.15 800
+estimate_parasitics -placement
 
 # Repair setup and hold against the propagated clocks, then legalize
 repair_timing_helper
