@@ -18,6 +18,14 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {pix* out_ready ring_in rst_n ring_rst_n scan_en test_mode scan_in*}]
 set_load 0.020 [all_outputs]
 
+# Transition limits, so that repair buffers long nets. Data nets get a tenth
+# of the core period. Clock nets get sign-off's clock-pin bar of 150 ps at
+# typical, scaled to the slow corner by the buffers' slow to typical ratio of 1.55.
+set_max_transition 0.8 [current_design]
+set_max_transition -clock_path 0.23 [all_clocks]
+# The kit's fanout limit of 8, which sign-off holds on every net
+set_max_fanout 8 [current_design]
+
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -26,6 +26,11 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Data transition and fanout limits that the SDC sets
+[timing]
+max_slew_ns = 0.8
+max_fanout = 8
+
 # Clock drivers
 [[timing.port]]
 name = "clk"
