@@ -40,15 +40,21 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export REMOVE_ABC_BUFFERS = 1
 export PRE_PDN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_after.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# Wire parasitics by corner, scaled as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
+# Repair slew and capacitance to 80% of their limits, so that routed wires stay inside them
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree: IHP's fanout limit of 8 binds the leaves, and repair runs after the SDC is read again.
 # CTS_ARGS replaces the stock flags, so the cluster size and buffer distance are repeated there.
@@ -64,8 +70,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Margins from the correlation of the global routes' estimate with sign-off's
+# extraction (runs/rc_correlation.rst): with the fitted layer values, 95% of
+# the worst 160 paths read at most 0.15 ns better in the estimate
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.15
 
 # Global route: the layer adjustments are read again, then antennas are repaired with a margin
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl

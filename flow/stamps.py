@@ -14,9 +14,10 @@ STAGES = [
     ("synth", ["rtl/*.sv", "constraints/*.sdc", "flow/config.mk", "flow/synth.tcl"], ["1_"]),
     ("floorplan", ["flow/geometry.tcl", "flow/outline.tcl", "flow/pins.tcl", "flow/macro_place.tcl",
                    "flow/tapcell.tcl", "flow/pdn.tcl", "flow/scan_replace.tcl", "flow/make_tracks.tcl"], ["2_"]),
-    ("place", ["flow/scan_stitch.tcl"], ["3_"]),
+    ("place", ["flow/layer_rc.tcl", "flow/global_place_after.tcl", "flow/unit_place.tcl", "flow/scan_stitch.tcl",
+               "flow/scan_ports.tcl"], ["3_"]),
     ("cts", ["flow/clock_tree.tcl", "flow/sram_clock.tcl", "flow/clock_lead.tcl", "flow/clock_fanout.tcl",
-             "flow/clock_sizing.tcl", "flow/post_cts.tcl"], ["4_"]),
+             "flow/clock_sizing.tcl", "flow/scan_ends.tcl", "flow/post_cts.tcl"], ["4_"]),
     ("route", ["flow/fastroute.tcl", "flow/antenna.tcl"], ["5_", "route.guide"]),
     ("final", ["flow/final_report.tcl", "flow/extract.tcl"], ["6_"]),
 ]
