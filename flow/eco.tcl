@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set eco_results $::env(ECO_RESULTS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(KARRI_SDC)
 set_propagated_clock [all_clocks]
@@ -88,24 +88,18 @@ foreach net [$block getNets] {
 }
 puts "ECO: wiring taken off $nets nets"
 
-# Route again along the guides, updated for the changed cells. Antennas are
-# repaired on the global routes, as in the flow, and the detailed router runs
-# once.
+# Update the guides for the changed cells and repair antennas on them, as
+# the flow's global route stage does
+source $::env(PROJECT_DIR)/flow/fastroute.tcl
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+estimate_parasitics -global_routing
+report_state "after repair, on the global routes"
 
-# Report what the edits leave, on parasitics extracted again
-extract_corner slow $eco_results/eco_slow_after.spef
-extract_corner fast $eco_results/eco_fast_after.spef
-report_state "after"
-
-# Write the ECO database as the fill stage of its own flow variant
-write_db $eco_results/6_1_fill.odb
-write_sdc -no_timestamp $eco_results/6_1_fill.sdc
-file copy -force $eco_results/6_1_fill.sdc $eco_results/6_final.sdc
+# Write the result as the global route stage of the ECO's own flow variant.
+# The flow's detailed route, fill and final stages then run on it with their
+# own settings: routed in this session, the block kept about 9,850
+# minimum-area violations that the flow's detailed route stage does not leave.
+write_db $eco_results/5_1_grt.odb
+write_sdc -no_timestamp $eco_results/5_1_grt.sdc

@@ -58,7 +58,7 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/$(ECO_VARIANT)
 eco: final
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(abspath $(ECO_RESULTS))
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Hand-off views: each corner's timing model and parasitics in a session of its own,
 # then the abstract and netlists, then each mode's constraints on both corners
