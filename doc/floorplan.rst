@@ -250,6 +250,16 @@ every tree buffer to ``sg13g2_buf_8`` and grows to ``sg13g2_buf_16`` only
 those whose loads see more than 0.15 ns of slew at the slow corner, so the
 tree's power follows its load.
 
+Two steps then bound the clock nets (``flow/clock_fanout.tcl``). The kit's
+only clock gate, ``sg13g2_slgcp_1``, is weak, and the tree builder puts the
+root of a gated subtree at the centre of its sinks, so a lane's unit gate
+drove a 550 um net with a 1.3 ns edge. Every gate whose loads lie more than
+60 um away therefore gets a ``sg13g2_buf_8`` beside it that drives them. The
+builder also drives scattered sinks, such as the ungated flops beside each
+bank and the merger's gates, from one branch buffer across half the block.
+Each group of sinks more than 200 um from its buffer gets a copy of that
+buffer placed among them, on the same level, so the branch keeps its delay.
+
 The flow then reads the constraints again with ``clock_tree_built`` set
 (``flow/post_cts.tcl``) and repairs setup and hold against the propagated
 clocks. The SRAMs are no sinks of the tree, so the mean arrival that the port
@@ -285,12 +295,34 @@ Scan chains
 Every flop is replaced by its scan twin before the power grid is built
 (``flow/scan_replace.tcl``), and the chains are stitched by location after
 global placement (``flow/scan_stitch.tcl``). The core domain's flops are cut
-into fifteen horizontal bands of equal count, from south to north. Each chain
-runs east along the lower half of its band and back west along the upper
-half, so that it starts and ends near its pins on the west edge. The ring
-domain's flops form chain 15. A chain never ends on a synchronizer's first
-stage or on a flop that drives a port. With 6,492 flops, the core chains hold
-428 or 429 flops and the ring chain 61.
+into fifteen horizontal bands of equal count. The scan pins run up the west
+edge from chain 15 to chain 0, so chain 14 takes the southern band and chain
+0 the northern one. Each chain runs east along the lower half of its band and
+back west along the upper half, so that it starts and ends near its pins. The
+ring domain's flops form chain 15. Every scan port gets a ``sg13g2_buf_4`` of
+its own at stitching, beside the port for an input and beside the last flop
+for an output.
+
+The chain ends are port registers, and sign-off holds every port register
+within 0.5 ns of the mean clock arrival of its clock's port registers. Gate
+depth alone does not predict that arrival (a context register behind two
+gates arrived 0.86 ns after the mean in the v3 layout), so the ends are
+chosen again once the tree is built (``flow/scan_ends.tcl``). Each chain's
+first and last flop are replaced by the chain's flop within 800 um of the pin
+whose clock arrives nearest to the mean of the functional port registers. A
+chain never starts or ends on a synchronizer's first stage or on a functional
+port register. The core chains hold 456 or 457 flops and the ring chain 78.
+
+Repair margins
+--------------
+
+The flow's wire estimates use capacitance per layer fitted to sign-off's
+extraction at each corner (``flow/layer_rc.tcl``, ``runs/rc_correlation.rst``).
+Over the 160 worst setup endpoints the estimate then reads at most 0.15 ns
+better than the extraction for 95% of them, so setup is repaired after the
+tree and after global routing with a margin of 0.15 ns. Hold is repaired with
+0.1 ns, because the v3 layout, repaired with 0.05 ns, missed hold by 0.157 ns
+at the slow corner once extracted.
 
 Constraints
 -----------
@@ -307,3 +339,12 @@ port budgets count from the mean clock arrival at the registers.
 
 The scan ports have no budget in the specification. They are given a fifth of
 their clock's period on each side of the block.
+
+``common.sdc`` also sets the transition and fanout limits that the flow's
+repair works to and sign-off holds. Data nets get 0.8 ns, a tenth of the core
+period. Clock nets get 0.23 ns, which is sign-off's clock-pin bar of 150 ps at
+the typical corner scaled to the slow corner by the buffers' ratio of 1.55
+between the two (``sg13g2_buf_8``, 0.16 against 0.10 ns at the same load).
+Every net gets the kit's fanout limit of 8. The v3 layout had a flop driving
+0.24 pF across the block with a 1.5 ns edge, which nothing in the constraints
+stopped.

@@ -54,7 +54,7 @@ proc read_clock_arrivals {} {
   }
 }
 
-proc clock_arrival {inst} {
+proc flop_clock_arrival {inst} {
   return [dict get $::clock_arrivals [$inst getName]]
 }
 
@@ -126,7 +126,7 @@ proc nearest_to_mean {flops mean x y reach} {
     if {[on_functional_port $flop]} continue
     lassign [$flop getLocation] flop_x flop_y
     if {abs($flop_x - $x) + abs($flop_y - $y) > $reach} continue
-    set offset [expr {abs([clock_arrival $flop] - $mean)}]
+    set offset [expr {abs([flop_clock_arrival $flop] - $mean)}]
     if {$best eq "NULL" || $offset < $best_offset} {
       set best $flop
       set best_offset $offset
@@ -187,7 +187,7 @@ proc place_scan_ends {tolerance_ns reach_um} {
   foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
     if {![on_functional_port $inst]} continue
-    dict lappend sums [clock_port $inst] [clock_arrival $inst]
+    dict lappend sums [clock_port $inst] [flop_clock_arrival $inst]
   }
   set means [dict create]
   dict for {name arrivals} $sums {
@@ -204,13 +204,13 @@ proc place_scan_ends {tolerance_ns reach_um} {
 
     # End: the flop nearest to the mean within reach of the scan_out pin
     set tail [lindex $flops end]
-    set tail_before [clock_arrival $tail]
+    set tail_before [flop_clock_arrival $tail]
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {abs($tail_before - $mean) > $tolerance_ns} {
       set choice [nearest_to_mean [lrange $flops 1 end-1] $mean $pin_x $pin_y $reach]
-      if {$choice ne "NULL" && abs([clock_arrival $choice] - $mean) < abs($tail_before - $mean)} {
+      if {$choice ne "NULL" && abs([flop_clock_arrival $choice] - $mean) < abs($tail_before - $mean)} {
         unlink_flop $choice
         set scd [$choice findITerm SCD]
         $scd disconnect
@@ -226,14 +226,14 @@ proc place_scan_ends {tolerance_ns reach_um} {
     # Start: the flop nearest to the mean within reach of the scan_in pin
     set flops [chain_flops $buffer]
     set head [lindex $flops 0]
-    set head_before [clock_arrival $head]
+    set head_before [flop_clock_arrival $head]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set box [lindex [[lindex [$scan_in getBPins] 0] getBoxes] 0]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {abs($head_before - $mean) > $tolerance_ns} {
       set choice [nearest_to_mean [lrange $flops 1 end-1] $mean $pin_x $pin_y $reach]
-      if {$choice ne "NULL" && abs([clock_arrival $choice] - $mean) < abs($head_before - $mean)} {
+      if {$choice ne "NULL" && abs([flop_clock_arrival $choice] - $mean) < abs($head_before - $mean)} {
         unlink_flop $choice
         set first [[$head findITerm SCD] getNet]
         set scd [$choice findITerm SCD]
@@ -246,7 +246,7 @@ proc place_scan_ends {tolerance_ns reach_um} {
       }
     }
     puts [format "Scan ends: chain %2s %3d flops, start %+.3f ns from the mean (was %+.3f), end %+.3f ns (was %+.3f)" \
-      $chain [llength [chain_flops $buffer]] [expr {[clock_arrival $head] - $mean}] [expr {$head_before - $mean}] \
-      [expr {[clock_arrival $tail] - $mean}] [expr {$tail_before - $mean}]]
+      $chain [llength [chain_flops $buffer]] [expr {[flop_clock_arrival $head] - $mean}] [expr {$head_before - $mean}] \
+      [expr {[flop_clock_arrival $tail] - $mean}] [expr {$tail_before - $mean}]]
   }
 }
