@@ -11,7 +11,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/base
 STAMPS = /usr/bin/python3 flow/stamps.py
 
-.PHONY: synth constraints outline floorplan place-gp place cts route final eco views views-power read-views picture picture-units report-paths check-floorplan clean-flow
+.PHONY: synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare picture picture-units report-paths check-floorplan clean-flow
 
 synth:
 	$(STAMPS) restore $(WORK)
@@ -106,6 +106,19 @@ read-views:
 		$(READ_RUN) RUN_LOG_NAME_STEM=read_$$mode CORNERS="slow fast" READ_STEP=sdc MODE=$$mode || exit 1; \
 	done
 	klayout -zz -rd gds=$(VIEWS)/karri_cmp.gds -r scripts/read_gds.py
+
+# Compare the flow's wire estimate at global route with sign-off's extraction
+# of the final database, and fit each layer's capacitance to the extraction
+RC_DIR ?= build/rc
+rc-compare:
+	mkdir -p $(RC_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rc_compare.tcl RUN_LOG_NAME_STEM=rc_extract RC_SOURCE=extract \
+		RC_OUT=$(abspath $(RC_DIR))/extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rc_compare.tcl RUN_LOG_NAME_STEM=rc_estimate RC_SOURCE=estimate \
+		RC_OUT=$(abspath $(RC_DIR))/estimate RC_PAIRS=$(abspath $(RC_DIR))/extract.paths.csv
+	openroad -python -exit -no_splash flow/rc_layers.py $(RESULTS)/6_final.odb $(RC_DIR)/layers.csv
+	/usr/bin/python3 scripts/rc_fit.py --layers $(RC_DIR)/layers.csv --extracted $(RC_DIR)/extract \
+		--estimated $(RC_DIR)/estimate
 
 # Picture of the final layout for the run records
 PICTURE ?= runs/images/karri_cmp_route.png

@@ -8,14 +8,16 @@ flow estimated its wires with the platform's layer values for every corner,
 while sign-off extracts with the kit's rules and scales the capacitance by
 1.12 at slow and 0.88 at fast.
 
-``flow/rc_compare.tcl`` reads the global route stage's database with its
+``make rc-compare`` runs ``flow/rc_compare.tcl``, which reads the global route stage's database with its
 routes and the flow's layer values, and the final database with sign-off's
 extraction (``flow/extract.tcl``), and writes each signal net's wire
 capacitance at both corners and the slack of the 160 worst setup endpoints
-(40 per path group). A short fit (least squares of each net's extracted wire
-capacitance on its routed length per layer, 20,060 nets over 20 um, read
-from the final database) gives the capacitance per layer that the
-extraction sees.
+(40 per path group). ``flow/rc_layers.py`` reads each net's routed length per layer from the final
+database, and ``scripts/rc_fit.py`` fits each net's extracted wire
+capacitance on those lengths by least squares (20,060 nets over 20 um,
+median error 11%) and prints the comparison below. The fit gives the
+capacitance per layer that the extraction sees, and ``flow/layer_rc.tcl``
+holds its figures.
 
 .. code-block:: text
 
