@@ -38,23 +38,20 @@ function:
 early: place-gp
 	signoff run $(CONFIG) -j $(CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Everything from a clean checkout: the flow to GDS with the ECO, the hand-off
-# views, the whole sign-off, the two extra power workloads and the own checks.
-# The ECO's database still fails routing (minimum-area violations from its
-# reroute, runs/signoff_v3.rst), so the whole run judges the routed database
-# before the ECO, and the ECO's database gets the checks that it changes.
+# Everything from a clean checkout: the flow to GDS, the hand-off views, the
+# whole sign-off with its record, the two extra power workloads, the power
+# table and the own checks. The routed database meets timing without an ECO,
+# so the ECO stage (make eco) is not part of it.
 FINAL = $(RESULTS)
-ECO_FINAL = $(WORK)/results/ihp-sg13g2/karri_cmp/$(ECO_VARIANT)
 
-signoff: eco
+signoff: final
 	$(MAKE) views VIEW_SOURCE=$(FINAL)
-	-signoff run $(CONFIG) -j 8 -D final=$(FINAL) --out build/signoff/full | tee build/signoff-full.log
-	-signoff run $(CONFIG) -j 8 -D final=$(ECO_FINAL) --only structure,equiv,routing,antenna,slack,clocks,electrical \
-		--out build/signoff/eco | tee build/signoff-eco.log
+	-signoff run $(CONFIG) -j 8 -D final=$(FINAL) --record --out build/signoff/full | tee build/signoff-full.log
 	for workload in workload idle partial; do \
 		signoff run $(CONFIG) -j 4 --only power -D final=$(FINAL) -D workload=test=$$workload \
 			--out build/signoff/power-$$workload; \
 	done
+	$(MAKE) views-power VIEW_SOURCE=$(FINAL)
 	$(MAKE) own-checks OWN_DESIGN=$(FINAL)/6_final.odb
 	grep -q '^SIGNOFF PASS' build/signoff-full.log
 
