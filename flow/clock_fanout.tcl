@@ -53,6 +53,7 @@ proc split_long_clock_nets {reach_um} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set copies 0
+  set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_buf_* [$master getName]]} continue
@@ -112,9 +113,16 @@ proc split_long_clock_nets {reach_um} {
     }
 
     # Keep the nearest group on the buffer unless the tree's buffers are
-    # left on it, and give every other group beyond reach its own copy
+    # left on it, and give every other group beyond reach its own copy. A
+    # buffer that drives sinks alone moves to its nearest group when that
+    # group is beyond reach too.
     set groups [lsort -integer -index 3 $groups]
     if {$buffers == 0} {
+      lassign [lindex $groups 0] group x y distance
+      if {$distance > $reach} {
+        $inst setLocation $x $y
+        incr moved
+      }
       set groups [lrange $groups 1 end]
     }
     set index 0
@@ -140,7 +148,7 @@ proc split_long_clock_nets {reach_um} {
       incr copies
     }
   }
-  puts "Clock reach: $copies buffer copies for sinks more than $reach_um um from their buffer"
+  puts "Clock reach: $copies buffer copies and $moved buffers moved for sinks more than $reach_um um from their buffer"
 }
 
 # Put a buffer beside each clock gate whose loads lie farther than reach

@@ -32,34 +32,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair the clock buffers over the fanout limit, the scan ports and the
-# clock slew, then slew, capacitance, setup and hold with the extracted
-# parasitics
+# Repair the clock nets on the extracted parasitics: a buffer beside each
+# clock gate with far loads, a copy of a branch buffer for each far group of
+# sinks, the buffers over the fanout limit split, and the buffers whose
+# routed loads see more than 0.18 ns at slow grown, which leaves sign-off's
+# 150 ps at typical with a margin
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
+buffer_gate_outputs 60
+split_long_clock_nets 200
 split_clock_buffers 8
-
-# Give every scan port a buffer of its own
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
-buffer_scan_ports sg13g2_buf_4
-
-# Grow the clock buffers whose routed loads see more than 0.18 ns at slow,
-# which leaves sign-off's 150 ps at typical with a margin
 grow_clock_buffers 0.18
+
+# Give every scan port a sg13g2_buf_8 of its own, which drives a chain end
+# up to 800 um away within the transition limit
+buffer_scan_ports sg13g2_buf_8
+foreach inst [$block getInsts] {
+  if {[string match port_scan_*_buffer [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 # The block is routed again after the repair, which moved the worst setup
 # path by 0.5 to 1 ns in earlier rounds, so setup is repaired with a margin
 repair_timing -setup -setup_margin 0.3 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 
-# Legalize with every unchanged cell locked, so that only new and resized
-# cells move and the placement that the repair judged stays as it was
+# Legalize with every unchanged cell locked, so that only new, moved and
+# resized cells move and the placement that the repair judged stays as it was
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }

@@ -193,8 +193,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     [[lindex $flops 0] getName] [lindex $entries $head 3] [[lindex $flops end] getName] [lindex $entries $tail 3]]
 }
 
-# Give every scan port a buffer of its own, beside the port for an input and
+# Give every scan port a sg13g2_buf_8 of its own, which drives a chain end up to
+# 800 um away within the transition limit, beside the port for an input and
 # beside the chain's last flop for an output
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 estimate_parasitics -placement
-buffer_scan_ports sg13g2_buf_4
+buffer_scan_ports sg13g2_buf_8
