@@ -61,6 +61,11 @@ proc split_long_clock_nets {reach_um} {
     set net [$output getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
 
+    # A copy or a move lengthens the buffer's input net, which only another
+    # buffer may drive: a clock gate's weak output is kept short
+    set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$input_driver eq "NULL" || ![string match sg13g2_buf_* [[[$input_driver getInst] getMaster] getName]]} continue
+
     # Collect the sinks with their centres, and count the tree's own buffers
     # among the loads, which stay where the builder put them
     lassign [$inst getLocation] driver_x driver_y

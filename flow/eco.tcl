@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
-buffer_gate_outputs 60
 split_long_clock_nets 200
+buffer_gate_outputs 60
 split_clock_buffers 8
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 grow_clock_buffers 0.18

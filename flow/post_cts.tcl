@@ -4,13 +4,13 @@
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 source $::env(PROJECT_DIR)/flow/clock_lead.tcl
 
-# Drive each clock gate's far loads through a buffer beside the gate, and
-# bound the leaf nets: a far group of a buffer's sinks gets its own copy of
-# the buffer, so that no sink lies more than 200 um from its driver. Then
+# Bound the leaf nets: a far group of a branch buffer's sinks gets its own
+# copy of the buffer, so that no sink lies more than 200 um from its driver.
+# Then drive each clock gate's far loads through a buffer beside the gate, and
 # split the buffers that drive more than the kit's fanout limit of 8.
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
-buffer_gate_outputs 60
 split_long_clock_nets 200
+buffer_gate_outputs 60
 split_clock_buffers 8
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
@@ -30,7 +30,11 @@ report_sram_clock_lead
 report_worst_slack -max
 report_worst_slack -min
 
-# End each scan chain on a flop whose clock arrives near the port registers' mean
+# Bring the pixel input registers' clock to within 0.1 ns of the registers'
+# mean arrival, then end each scan chain on a flop whose clock arrives near it
+source $::env(PROJECT_DIR)/flow/port_clock.tcl
+advance_input_registers clk 0.1
+estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/scan_ends.tcl
 place_scan_ends 0.15 800
 estimate_parasitics -placement

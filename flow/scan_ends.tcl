@@ -174,25 +174,24 @@ proc unlink_flop {flop} {
 }
 
 # Move the first and last flop of each chain to the flop whose clock arrives
-# nearest to the mean arrival of its clock's functional port registers.
-# Sign-off holds every port register within 0.5 ns of that mean, and the
-# scan ends count among them.
+# nearest to the mean arrival of its clock's registers. Sign-off holds every
+# port register within 0.5 ns of that mean, and the scan ends count among them.
 proc place_scan_ends {tolerance_ns reach_um} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   read_clock_arrivals
 
-  # Mean clock arrival of each clock's functional port registers
+  # Mean clock arrival of each clock's registers, which sign-off times the
+  # port budgets from
   set sums [dict create]
   foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
-    if {![on_functional_port $inst]} continue
     dict lappend sums [clock_port $inst] [flop_clock_arrival $inst]
   }
   set means [dict create]
   dict for {name arrivals} $sums {
     dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "Scan ends: %s port registers %d, mean clock arrival %.3f ns" $name [llength $arrivals] [dict get $means $name]]
+    puts [format "Scan ends: %s registers %d, mean clock arrival %.3f ns" $name [llength $arrivals] [dict get $means $name]]
   }
 
   foreach bterm [$block getBTerms] {

@@ -17,7 +17,8 @@ STAGES = [
     ("place", ["flow/layer_rc.tcl", "flow/global_place_after.tcl", "flow/unit_place.tcl", "flow/scan_stitch.tcl",
                "flow/scan_ports.tcl"], ["3_"]),
     ("cts", ["flow/clock_tree.tcl", "flow/sram_clock.tcl", "flow/clock_lead.tcl", "flow/clock_fanout.tcl",
-             "flow/clock_sizing.tcl", "flow/scan_ends.tcl", "flow/post_cts.tcl"], ["4_"]),
+             "flow/clock_sizing.tcl", "flow/scan_ends.tcl", "flow/port_clock.tcl",
+             "flow/post_cts.tcl"], ["4_"]),
     ("route", ["flow/fastroute.tcl", "flow/antenna.tcl"], ["5_", "route.guide"]),
     ("final", ["flow/final_report.tcl", "flow/extract.tcl"], ["6_"]),
 ]

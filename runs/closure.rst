@@ -1,0 +1,102 @@
+Closure round: registered lane outputs, fitted parasitics and bounded clock nets
+================================================================================
+
+This round starts from the v3 layout (``runs/signoff_v3.rst``), which the
+session rebuilt first in ``build/flow-base`` at commit 4710bb8: it reproduced
+the v3 figures exactly (setup -0.948 ns, hold -0.157 ns slow and -0.105 ns
+fast in the final report). Each fix below answers one class of miss in that
+sign-off run. All runs used eight threads.
+
+Fixes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause in the v3 layout
+     - Fix
+   * - Lane to shared unit (setup)
+     - each lane's ``unit_enable`` flop drove the isolation gates and an
+       unbuffered 0.24 pF net across the block into rate control's
+       ``hold_q`` and clock-gate enables (-0.948 ns)
+     - the lane outputs that rate control and the merger read leave the lane
+       from flops after the isolation (``runs/rtl_freeze.rst``); rate control
+       is moved onto the bank block's centre line after global placement
+       (``flow/unit_place.tcl``)
+   * - Estimate against extraction
+     - the flow used the platform's layer values at both corners; Metal5
+       reads 2.2 times that value in sign-off's extraction
+     - capacitance per layer and corner fitted to the extraction
+       (``runs/rc_correlation.rst``), repair margins of 0.15 ns (setup) and
+       0.1 ns (hold) derived from the remaining difference
+   * - Slew (electrical)
+     - no transition limit in the constraints
+     - 0.8 ns on data, 0.23 ns on clock nets and the fanout limit of 8 in
+       ``constraints/common.sdc``
+   * - Clock slew and gate drive
+     - the weak clock gate cell drove the root of its gated subtree 550 um
+       away (1.33 ns edge in v4); branch buffers drove scattered sinks
+       across half the block (225 ps at typical)
+     - a buffer beside each gate with far loads, and a copy of a branch
+       buffer for each far group of its sinks, or the buffer moved to them
+       (``flow/clock_fanout.tcl``)
+   * - Port skew at the scan ends
+     - chain tails deep in lane 1's gated contexts, 0.855 ns after the mean
+     - chains stitched so that they end near their pins, with the ends moved
+       after the tree to flops whose clock arrives near the port registers'
+       mean (``flow/scan_ends.tcl``); scan ports buffered at stitching
+   * - Throughput figure (goals)
+     - the figure measured the jitter of the last packets
+     - the sustained frame period over eight frames with a lag bound
+       (testbench README); 32,768 cycles
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns, slow)
+     - Hold (ns, slow / fast)
+     - Other sign-off misses
+   * - v3 rebuilt (4710bb8)
+     - -0.948
+     - -0.157 / -0.105
+     - port skew 0.855 ns, clock slew 225 ps, 16 scan ports unbuffered
+   * - v4: registered lane outputs, fitted parasitics, limits, clock reach,
+       rate control placement, scan stitching by gate depth
+     - -0.105 (config to rate control)
+     - -0.299 / -0.062 (scan links between lanes)
+     - lane 0 and 1 unit gates driving 1.33 and 0.92 ns edges; port skew
+       1.23 ns (a chain end at +1.23); clock slew 345 ps at typical; fanout 12
+   * - v5: v4 with gate buffers and the scan ends chosen after the tree
+     - -0.314 (config to rate control)
+     - +0.026 / met
+     - port skew 0.72 ns (60 of 211 port registers, the pixel input
+       registers at +0.5 to +0.72 ns); clock slew 343 ps at typical on one
+       leaf buffer 550 um from its six sinks; slew 0.85 ns at ``scan_out[6]``
+       and 0.61 ns at two bank ``A_DIN`` pins; fanout 12 and 9 on two
+       placement buffers
+
+The v4 hold misses came from the slow edges on the lane 0 and 1 unit gates,
+which made those lanes' registers late against their neighbours on the scan
+links between lanes; the gate buffers of v5 removed them. The v5 setup miss is
+a path of 23 cells from ``config_regs_inst/cfg_budget`` through the row
+budget comparison, the step and the clamps into rate control's ``hold_q``,
+which the global route estimate read about 0.45 ns better than the extraction.
+
+.. code-block:: text
+
+   config_regs_inst/cfg_budget[2]$_DFF_PN1_/Q (sdfrbpq_1)         4.049
+   config_regs_inst/place15032/X (buf_2)       156 fF slew 0.50  4.518
+   ...
+   rate_control_inst/_1389_/Y (nor4_1)                  slew 0.70  6.568
+   ...
+   rate_control_inst/g_lane[1].hold_q$_DFFE_PN0P_/D               11.905
+   data required 11.592   slack -0.314
+
+Moving the step one cycle later in rate control was tried in the RTL and
+failed the bench: the row's exponent is used by the round and shift in the
+cycle after the row start, so rate control has no spare cycle.
