@@ -191,3 +191,39 @@ table explain the runs that decided something.
      - --
      - 9,855 minimum-area, 2 antenna at sign-off
      - --
+   * - v3 rebuilt at the start of the closure round (closure record)
+     - 4710bb8
+     - detailed route, fill, final report
+     - -0.948 (extracted)
+     - -2.39
+     - -0.157 (extracted)
+     - --
+     - 0
+     - 1,663,090, 56%
+   * - v4: registered lane outputs, fitted parasitics, limits (closure record)
+     - 73ccb5f, wt-flow e500859
+     - detailed route, fill, final report
+     - -0.105 (extracted)
+     - -0.10
+     - -0.299 (extracted)
+     - 0
+     - 0
+     - not recorded
+   * - v5: gate buffers, scan ends after the tree (closure record)
+     - 73ccb5f, wt-flow 3947974 and dae3b6f
+     - detailed route, fill, final report
+     - -0.314 (extracted)
+     - -0.31
+     - +0.083 (extracted)
+     - 0
+     - 0
+     - not recorded
+   * - ECO on v5, first round (closure record)
+     - 49e1d1b
+     - repair on extraction, stock detailed route, fill, final report
+     - -0.056 (extracted)
+     - -0.06
+     - -0.591 (extracted)
+     - --
+     - 0
+     - --

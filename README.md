@@ -76,7 +76,6 @@ Open (each stands in `signoff/pending` with its figure):
   have not been checked against a signed-off layout.
 
 ## Running it
-## Running it
 
 The test command, which CI runs through `.ci/run`, is
 
