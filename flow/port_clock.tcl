@@ -34,71 +34,55 @@ proc advance_input_registers {clock_port target_ns} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "Port clock: mean arrival %.3f ns over %d registers" $mean [llength $arrivals]]
 
-  # Late registers whose data input comes from a pixel port
-  set moved {}
-  foreach bterm [$block getBTerms] {
-    if {![string match pix* [$bterm getName]]} continue
-    foreach flop [port_flops [$bterm getNet]] {
-      set clock_pin [$flop findITerm CLK]
-      set late [expr {[pin_arrival $clock_pin] - $mean - $target_ns}]
-      if {$late <= 0} continue
-
-      # Walk up the clock path: the driver of each net and its input arrival
-      set chain {}
-      set net [$clock_pin getNet]
-      while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver [[$net getFirstOutput] getInst]
-        set input [instance_input $driver]
-        lappend chain [list $driver $input [pin_arrival $input]]
-        set net [$input getNet]
-      }
-
-      # Take the lowest instance fed by a delay buffer, and move its input up
-      # the chain until the shift covers the lateness
-      for {set index 0} {$index < [llength $chain] - 1} {incr index} {
-        lassign [lindex $chain [expr {$index + 1}]] upper
-        if {[string match delaybuf_* [$upper getName]]} break
-      }
-      lassign [lindex $chain $index] inst input arrival
-      if {[lsearch -exact $moved [$inst getName]] >= 0} continue
-      set tap ""
-      for {set up [expr {$index + 1}]} {$up < [llength $chain]} {incr up} {
-        lassign [lindex $chain $up] upper upper_input upper_arrival
-        if {![string match delaybuf_* [$upper getName]]} break
-        if {[llength [[$upper_input getNet] getITerms]] >= 8} continue
-        set tap [list [$upper_input getNet] $upper_arrival]
-        if {$arrival - $upper_arrival >= $late} break
-      }
-      if {$tap eq ""} continue
-      lassign $tap tap_net tap_arrival
-      $input disconnect
-      $input connect $tap_net
-      lappend moved [$inst getName]
-      puts [format "Port clock: %s moved from %.3f to %.3f ns for %s (%.3f late)" [$inst getName] $arrival $tap_arrival [$flop getName] $late]
+  # Late registers that a pixel port reaches, through any logic
+  set flops {}
+  foreach pin [all_fanout -from [get_ports pix*] -flat -endpoints_only] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set inst [$db_pin getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $flops $inst] < 0} {
+      lappend flops $inst
     }
+  }
+  puts "Port clock: [llength $flops] registers behind the pixel ports"
+  set moved {}
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    set late [expr {[pin_arrival $clock_pin] - $mean - $target_ns}]
+    if {$late <= 0} continue
+
+    # Walk up the clock path: the driver of each net and its input arrival
+    set chain {}
+    set net [$clock_pin getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      set input [instance_input $driver]
+      lappend chain [list $driver $input [pin_arrival $input]]
+      set net [$input getNet]
+    }
+
+    # Take the lowest instance fed by a delay buffer, and move its input up
+    # the chain until the shift covers the lateness
+    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+      lassign [lindex $chain [expr {$index + 1}]] upper
+      if {[string match delaybuf_* [$upper getName]]} break
+    }
+    lassign [lindex $chain $index] inst input arrival
+    if {[lsearch -exact $moved [$inst getName]] >= 0} continue
+    set tap ""
+    for {set up [expr {$index + 1}]} {$up < [llength $chain]} {incr up} {
+      lassign [lindex $chain $up] upper upper_input upper_arrival
+      if {![string match delaybuf_* [$upper getName]]} break
+      if {[llength [[$upper_input getNet] getITerms]] >= 8} continue
+      set tap [list [$upper_input getNet] $upper_arrival]
+      if {$arrival - $upper_arrival >= $late} break
+    }
+    if {$tap eq ""} continue
+    lassign $tap tap_net tap_arrival
+    $input disconnect
+    $input connect $tap_net
+    lappend moved [$inst getName]
+    puts [format "Port clock: %s moved from %.3f to %.3f ns for %s (%.3f late)" [$inst getName] $arrival $tap_arrival [$flop getName] $late]
   }
   puts "Port clock: [llength $moved] subtrees moved to earlier taps"
-}
-
-# Find the flops whose data input a port net reaches, straight or through buffers
-proc port_flops {net} {
-  set flops {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "D"} {
-          lappend flops $inst
-        } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
-          lappend next [[$inst findITerm X] getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $flops
 }

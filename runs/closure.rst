@@ -100,3 +100,41 @@ which the global route estimate read about 0.45 ns better than the extraction.
 Moving the step one cycle later in rate control was tried in the RTL and
 failed the bench: the row's exponent is used by the round and shift in the
 cycle after the row start, so rate control has no spare cycle.
+
+ECO through the flow's own detailed route
+-----------------------------------------
+
+The ECO (``flow/eco.tcl``) now writes its repaired database as the global
+route stage of its own flow variant, and the flow's detailed route, fill and
+final stages route it with their own settings (``make eco``). The v3 ECO,
+which routed in its own session, left about 9,850 minimum-area violations;
+routed this way, both rounds below ended with 0 router violations. The ECO's
+result is judged by the final report of the variant, a fresh session that
+extracts each corner, and not by a second extraction in the ECO session
+(which had read 0.8 ns worse in v3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round on v5
+     - Edits
+     - Final report (extracted)
+     - Sign-off (slack, clocks, electrical)
+   * - first (commit 49e1d1b)
+     - 36 clock buffers moved to their far sinks, 105 hold buffers
+     - setup -0.056 ns, hold -0.591 ns slow: two moved buffers hung on the
+       weak output of a lane's unit gate, whose net then had 1.2 ns edges
+     - not run
+   * - second (commit a9df462): copies and moves only behind another buffer
+     - 33 clock buffers moved, 105 hold buffers, 168 cells in all
+     - setup -0.006 ns, hold +0.090 ns slow and +0.006 ns fast
+     - setup -0.006 ns (1 endpoint, ``cfg_budget`` into rate control's
+       ``hold_q``); clock slew at typical met; port skew 0.770 ns (the pixel
+       input registers); slew 0.5999 ns at one bank ``A_DIN`` pin against
+       0.5952 ns
+
+The ECO cured the clock slew but not the port skew, because the pixel input
+registers arrive late by the tree's own balancing. ``flow/port_clock.tcl``
+therefore moves each lane's input subtree to an earlier tap of its delay
+chain after the tree is built, so that it arrives near the mean of all
+registers, which sign-off times the port budgets from.
