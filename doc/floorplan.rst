@@ -147,20 +147,22 @@ Placement by unit
 .. figure:: ../runs/images/karri_cmp_units.png
    :alt: Placed standard cells coloured by unit, with the SRAM macros and the north and west pins
 
-   Standard cells of the placed database (``3_place.odb``) of a full flow run
-   at commit 4710bb8, coloured by the unit in their instance names.
+   Standard cells of the placed database (``3_place.odb``) of the v6 flow
+   run at commit a9df462, coloured by the unit in their instance names.
 
 Each lane's input stage, quantizer and predictor sit in the north band under
 the lane's own pins, and its packer and descriptor FIFO sit beside its bank,
 so every lane runs from the north edge down to its bank as the data flows. The
-stream FIFO sits under the stream pins, and the merger and rate control sit
-mostly in the bank channel. The ring node and the configuration registers are
+stream FIFO sits under the stream pins, and the merger sits mostly in the bank
+channel. Rate control is moved after global placement onto the bank block's
+centre line (``flow/unit_place.tcl``), where it lands at the top of the
+channel between the bank rows. The ring node and the configuration registers are
 placed in the north band under the ``clk`` pin rather than in the west column,
 and the context stores of lanes 2 and 3 spread into the east column. The grey
 cells are mostly buffers added by placement repair, and no clock tree buffers
 appear because the tree is built after placement.
 
-You can draw the picture again with ``make -f flow/flow.mk picture-units``,
+You can draw the picture again with ``make picture-units``,
 and ``PICTURE_UNITS_ODB`` selects another database.
 
 Power grid

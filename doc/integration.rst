@@ -165,13 +165,12 @@ SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block, so
 the block has one supply pair.
 
 The static IR drop of the block itself, from its TopMetal1 pins down to the
-cells, was 1.28% on ``VSS`` and 0.15% on ``VDD`` in the last whole sign-off
-run, against the specification's limit of 3% per rail. That figure assumes
-that every strap is held at the supply along its length. The drops of the
-levels add, so the chip's grid down to the straps may drop at most the rest
-of the 3%: 1.72% on ``VSS`` and 2.85% on ``VDD``.
+cells, is given below for the whole sign-off run on the v6 routed database
+(workload run, typical corner). It assumes that every strap is held at the
+supply along its length. The drops of the levels add, so the chip's grid down
+to the straps may drop at most the rest of the specification's 3% per rail.
 
-.. list-table:: Static IR drop, final figures
+.. list-table:: Static IR drop
    :header-rows: 1
 
    * - Rail
@@ -179,13 +178,13 @@ of the 3%: 1.72% on ``VSS`` and 2.85% on ``VDD``.
      - Left to the chip (%)
      - Run
    * - ``VDD``
-     - *to be filled from the final sign-off run*
-     -
-     -
+     - 0.21
+     - 2.79
+     - whole sign-off run on the v6 database
    * - ``VSS``
-     - *to be filled from the final sign-off run*
-     -
-     -
+     - 1.57
+     - 1.43
+     - the same
 
 Clocks
 ------
@@ -410,16 +409,16 @@ Power
 -----
 
 The table gives the power of the three workloads at the typical corner, from
-one ``signoff run --only power`` of each workload on the routed database of
-these views, as ``make views-power`` collected them into
-``karri_cmp_power.csv``. Standard-cell power is the total less the macros.
-The macros' power, and therefore the totals, rest on the typical Liberty
-model of the SRAMs and are estimates. The ratios are the specification's
-targets, taken on standard-cell power. The run record *Second sign-off*
-(section Power) gives the same figures within 0.02 mW on the database after
-the ECO.
+one ``signoff run --only power`` of each workload on the v6 routed database,
+which ``make views-power`` collects into ``karri_cmp_power.csv``. The
+activity comes from the testbench run of each workload over its whole
+simulated time (the eight full-rate frames of the workload make 97% of it).
+Standard-cell power is the total less the macros. The macros' power, and
+therefore the totals, rest on the typical Liberty model of the SRAMs and are
+estimates. The ratios are the specification's targets, taken on
+standard-cell power.
 
-.. list-table:: Power of the three workloads, database before the ECO
+.. list-table:: Power of the three workloads, v6 routed database
    :header-rows: 1
 
    * - Workload
@@ -429,25 +428,30 @@ the ECO.
      - Share of full load
      - Limit
    * - full load (``+test=workload``)
-     - 50.56
-     - 13.88
-     - 36.69
+     - 56.75
+     - 14.60
+     - 42.15
      - 100%
      - --
    * - idle (``+test=idle``)
-     - 5.19
+     - 6.32
      - 0.04
-     - 5.16
-     - 14.1%
+     - 6.29
+     - 14.9%
      - 15%, met
    * - partial load, lanes 0 and 1 (``+test=partial``)
-     - 26.64
+     - 29.31
      - 6.75
-     - 19.89
-     - 54.2%
+     - 22.57
+     - 53.5%
      - 58%, met
 
-*The figures of the final sign-off run go here when it is made.*
+The idle margin is small. Against the v3 database (5.16 of 36.69 mW, 14.1%)
+the full load rose by 5.5 mW and idle by 1.1 mW: the bounded clock nets add
+clock buffers that run in idle too, and the registered lane outputs and the
+larger hold repair add cells that switch at full load. The ungated
+registers' delay chains of the tree still toggle at the full clock rate in
+idle.
 
 Reading the views back
 ----------------------

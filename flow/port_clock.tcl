@@ -34,16 +34,37 @@ proc advance_input_registers {clock_port target_ns} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "Port clock: mean arrival %.3f ns over %d registers" $mean [llength $arrivals]]
 
-  # Late registers that a pixel port reaches, through any logic
-  set flops {}
-  foreach pin [all_fanout -from [get_ports pix*] -flat -endpoints_only] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} continue
-    set inst [$db_pin getInst]
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $flops $inst] < 0} {
-      lappend flops $inst
+  # Registers that a pixel port reaches through up to four cells
+  set flops [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match pix* [$bterm getName]]} {
+      lappend nets [$bterm getNet]
     }
   }
+  set seen [dict create]
+  for {set depth 0} {$depth < 5 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+          dict set flops [$inst getName] $inst
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set flops [dict values $flops]
   puts "Port clock: [llength $flops] registers behind the pixel ports"
   set moved {}
   foreach flop $flops {
