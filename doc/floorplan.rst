@@ -280,15 +280,14 @@ from it, and the flow prints it after the tree and after routing.
      - Least lead, slow corner
      - Least lead, fast corner
    * - Banks
-     - 1.82 ns
-     - 0.85 ns
+     - 2.19 ns
+     - 0.94 ns
    * - Line buffers
-     - 1.14 ns
-     - 0.51 ns
+     - 1.28 ns
+     - 0.56 ns
 
-These figures are from the tree of the current netlist before routing
-(``runs/signoff_v3.rst``); after routing the least leads are 1.175 ns and
-0.482 ns. The
+These figures are from the tree of the v6 flow run (commit a9df462) before
+routing; after routing the least leads are 1.238 ns and 0.518 ns. The
 delay cells of the fallback are therefore not needed.
 
 Scan chains

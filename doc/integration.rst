@@ -458,12 +458,16 @@ Reading the views back
 
 ``make read-views`` reads each view once with the tool that a top level
 would use, and prints what it compared. It is a reading for the record, not
-a test suite, and it repeats no sign-off check. The figures below come from
-``make views`` and ``make read-views`` with ``NUM_CORES=4`` on the routed
-database ``6_final.odb`` of the base variant that the flow at commit 4710bb8
-built, with the view scripts of commit ac47bff. That database is the one before
-the ECO, and it is not signed off: the writing sessions give a worst setup
-slack of -0.948 ns and a worst hold slack of -0.157 ns at the slow corner.
+a test suite, and it repeats no sign-off check. The first reading was made on the v3 routed database (flow of commit
+4710bb8), and the table below gives its figures. ``make views`` and ``make
+read-views`` were run again on the v6 routed database (flow of commit
+a9df462), which is the best routed database so far and is not signed off
+(port skew and data transition misses, ``signoff/pending``). That reading
+found 51,316 instances with 8 macros (the database's 156,630 less its
+105,314 fill cells), 191 ports, 249 pin table rows matching the LEF's 249 pin
+shapes, chains of 456 or 457 flops and the ring chain of 78, the supply
+netlist with no pin unconnected, the timing models within 0.087 ns (slow)
+and 0.036 ns (fast) of the database at the ports, and no shape on TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -560,4 +564,15 @@ sign-off does both.
 Open items
 ----------
 
-*This section is kept for the open items of the hand-off.*
+The views named in this guide come from the v6 routed database, the best so
+far, which is **not signed off**. Its whole sign-off run met setup and hold
+in every mode and corner, DRC, LVS, IR drop and the power ratios, and left
+these open, each with its figure in ``signoff/pending``:
+
+- Port skew of 0.887 ns at slow against 0.5 ns at 12 of 207 port registers,
+  the lanes' ``unit_enable`` registers behind the pixel valid. Inputs that
+  reach them meet their budget from the registers' mean arrival, but these
+  registers are clocked up to 0.9 ns after it.
+- Transition of up to 0.883 ns against the constraints' 0.8 ns at 19 pins
+  inside the block, on nets from lane 3 to rate control. They do not touch
+  a port.

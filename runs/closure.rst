@@ -138,3 +138,41 @@ registers arrive late by the tree's own balancing. ``flow/port_clock.tcl``
 therefore moves each lane's input subtree to an earlier tap of its delay
 chain after the tree is built, so that it arrives near the mean of all
 registers, which sign-off times the port budgets from.
+
+v6: the whole flow from an empty build folder
+---------------------------------------------
+
+The v6 run built the block from an empty build folder at commit a9df462, with
+every fix above in the flow and no ECO: synthesis to the final report took
+45 minutes on eight threads. Its clock tree step moved the pixel data
+registers' subtrees of all four lanes to earlier taps (0.20 to 0.53 ns) and
+placed the scan ends within 0.08 ns of the registers' mean.
+
+.. code-block:: text
+
+   Port clock: g_lane[3].lane_inst/input_stage.data_gate.gate_cell moved from 3.538 to 3.004 ns
+   [INFO RSZ-0032] Inserted 1465 hold buffers.
+   Final slow: setup 0.157 ns, hold 0.137 ns
+   Final fast: setup 3.247 ns, hold 0.026 ns
+
+The whole sign-off run on it (``signoff run signoff/karri_cmp.toml -j 10
+--record``) met setup and hold in every mode and corner, with the outline
+goals and the throughput goal, and left two classes open:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.88655 ns (at most 0.5),
+        g_lane[2].lane_inst/unit_enable$_DFF_PN0_/CLK at 4.099, mean 3.213; 12 of 207 port registers over
+   fail slew/func/slow_1p08V_125C: 19 pins over; worst rate_control_inst/_1774_/B 0.8831 ns (at most 0.8)
+
+The port registers over the bound are the ones that the pixel ports reach
+through logic, such as each lane's ``unit_enable``, which the v6 step did not
+count. ``flow/port_clock.tcl`` now walks up to four cells from the pixel
+ports (97 registers); tried on the v6 clock tree database it moved the
+ungated registers' subtree root by 0.62 ns, but it has not run through a full
+flow. The slew misses are nets from lane 3's registered row length across
+the block to rate control, driven by ``sg13g2_sdfrbpq_1`` flops, which the
+global route estimate read under the limit. The ECO repairs such nets on the
+extraction (its second round on v5 left one pin 4 ps over); a round on the
+v6 database was started and stopped unfinished, because its port clock step
+called ``all_fanout``, which this OpenROAD does not have.

@@ -227,3 +227,21 @@ table explain the runs that decided something.
      - --
      - 0
      - --
+   * - ECO on v5, second round (closure record)
+     - a9df462
+     - repair on extraction, stock detailed route, fill, final report
+     - -0.006 at sign-off
+     - -0.01
+     - +0.010 at sign-off
+     - --
+     - 0
+     - --
+   * - v6: every fix, from an empty build folder (closure record)
+     - a9df462
+     - detailed route, fill, final report; whole sign-off run
+     - +0.157 (extracted), met at sign-off
+     - 0
+     - +0.026 (extracted, fast)
+     - 0
+     - 0; DRC at sign-off in the closure record
+     - not recorded

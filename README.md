@@ -13,22 +13,27 @@ about 38,200 logic cells at `CONTEXTS` = 8.
 The block is **not signed off**: no whole sign-off run has given SIGNOFF PASS
 yet. The figures below come from the whole run on the routed database of the
 v6 flow (RTL, constraints and flow of commit a9df462, built from an empty
-build folder; `runs/closure.rst`), recorded in `runs/signoff.csv`.
+build folder; `runs/closure.rst`), whose figures are in `runs/signoff.csv`.
+That run passed 27 checks, DRC, LVS, gate simulation, mutants, coverage, IR
+drop, power and the outline and throughput goals among them, and left port
+skew (`clocks`) and data transition (`electrical`) open. Its verdict was
+SIGNOFF FAIL only because two pending rows (slack and record) had nothing
+left to cover; they are removed.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow_1p08V_125C with 5% OCV, setup | @SETUP@ | whole run on v6 |
-| Hold at slow and fast | @HOLD@ | whole run on v6 |
+| 120 MHz at slow_1p08V_125C with 5% OCV, setup | +0.157 ns, met in every mode and corner | whole run on v6 |
+| Hold at slow and fast | +0.029 ns worst (met at slow, typical and fast in every mode) | whole run on v6 |
 | Starting utilization 52%, outline fixed at RTL freeze | 2,207.52 x 1,379.70 um (3.0457 mm2, north edge 1.600 times the depth); the netlist after the registered lane outputs starts at about 52.7% | whole run on v6 (goals), `runs/rtl_freeze.rst` |
-| Static IR drop within 3% per rail | @IR@ | whole run on v6 |
+| Static IR drop within 3% per rail | 0.21% on VDD, 1.57% on VSS | whole run on v6 |
 | Idle standard-cell power at most 15% of full load | 14.9% (6.29 of 42.15 mW) | `--only power` runs on v6 |
 | Partial load at most 58% of full load | 53.5% (22.57 of 42.15 mW) | the same |
-| At least 90% of flops behind clock gates | @GATE@ | `make gate-share` on v6 |
+| At least 90% of flops behind clock gates | 99.6% (6,904 of 6,931 flops) | `make gate-share` on v6 |
 | Throughput, one frame in 32,768 cycles | 32,768, the sustained frame period over eight frames, each frame's lag 162 to 266 cycles against a bound of 4,544 | bench workload, whole run on v6 |
 | Input register to bank write at most 13 cycles | 10 cycles (11 for the second of two words) | `doc/interface.rst` |
-| About 32,000 cells, CONTEXTS 8 to 24 | @CELLS@ | sign-off `size` |
+| About 32,000 cells, CONTEXTS 8 to 24 | 40,602 cells in the synthesized netlist as sign-off counts them (38,167 logic cells in the synthesis report); CONTEXTS = 8 | sign-off `size` |
 | Bench, mutants, coverage, gate simulation | 12 runs of 16 directed tests; mutants 30 of 30 and 20 of 20; 100% of lines and branches; 24 of 24 gate simulations | whole run on v6 |
-| DRC and LVS (IHP decks, no waiver) | @DRC@ | whole run on v6 |
+| DRC and LVS (IHP decks, no waiver) | DRC passes (3 of 3 items, 2,318 s) and LVS 11 of 11 | whole run on v6 |
 
 ## Status
 
@@ -63,7 +68,19 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-@OPEN@
+- Port skew of 0.887 ns at slow against 0.5 ns at 12 of 207 port registers:
+  the lanes' `unit_enable` registers, which the pixel valid reaches through
+  logic, are clocked up to 0.9 ns after the registers' mean. The v6 flow
+  moved only the pixel data registers' subtrees to earlier taps; the
+  committed `flow/port_clock.tcl` also takes the registers behind the pixel
+  ports through logic, but it has not run through a full flow.
+- 19 pins over the constraints' 0.8 ns data transition at slow, worst
+  0.883 ns, on nets from lane 3's registered row length to rate control. The
+  ECO repairs such nets on the extraction, but its round on the v6 database
+  was not completed.
+- `make signoff` has not been run end to end from a clean checkout; the v6
+  flow ran from an empty build folder and its whole run by hand. No release
+  has been made yet (see Release).
 
 ## Running it
 
@@ -95,12 +112,12 @@ environment under `build/`.
 
 ## Release
 
-Release 1.0 is commit @RELEASE@, tagged `v1.0`. It is **not signed off**:
-its whole sign-off run ended @VERDICT@, with the open items above, so
-`signoff run --release` was not run. `make views` builds its hand-off views
-(GDS, LEF, slow and fast Liberty, netlists with and without supplies, slow
-and fast SPEF, one SDC per mode, the pin table and the power table) from the
-routed database, as `doc/integration.rst` describes.
+No release has been made. Release 1.0 is to be cut from the signed-off
+database; until closure ends, `make views` builds the hand-off views (GDS,
+LEF, slow and fast Liberty, netlists with and without supplies, slow and
+fast SPEF, one SDC per mode, the pin table and the power table) from the
+best routed database, v6, which is **not signed off**, and
+`doc/integration.rst` gives what was read back from them and the open items.
 
 ## Contents
 
