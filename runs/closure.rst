@@ -156,8 +156,12 @@ placed the scan ends within 0.08 ns of the registers' mean.
    Final fast: setup 3.247 ns, hold 0.026 ns
 
 The whole sign-off run on it (``signoff run signoff/karri_cmp.toml -j 10
---record``) met setup and hold in every mode and corner, with the outline
-goals and the throughput goal, and left two classes open:
+--record``, 39 minutes, DRC the longest at 2,318 s) passed 27 checks, DRC,
+LVS, gate simulation (24 of 24), mutants, coverage, IR drop (0.21% on VDD,
+1.57% on VSS), power and the outline and throughput goals among them, met
+setup (+0.157 ns) and hold (+0.029 ns) in every mode and corner, and left two
+classes open. Its verdict read SIGNOFF FAIL because the pending rows for
+slack and record had nothing left to cover; they are removed.
 
 .. code-block:: text
 
@@ -172,7 +176,26 @@ ports (97 registers); tried on the v6 clock tree database it moved the
 ungated registers' subtree root by 0.62 ns, but it has not run through a full
 flow. The slew misses are nets from lane 3's registered row length across
 the block to rate control, driven by ``sg13g2_sdfrbpq_1`` flops, which the
-global route estimate read under the limit. The ECO repairs such nets on the
+global route estimate read under the limit.
+
+.. list-table:: Power on v6 (``--only power`` runs, typical corner)
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Share
+   * - full load
+     - 42.15
+     - 100%
+   * - idle
+     - 6.29
+     - 14.9% (limit 15%)
+   * - partial load, lanes 0 and 1
+     - 22.57
+     - 53.5% (limit 58%)
+
+The own checks on the v6 database pass: scan shift 17 of 17, the four-state
+reset check 5 of 5, gate share 99.6% and the power ratios 2 of 2. The ECO repairs such nets on the
 extraction (its second round on v5 left one pin 4 ps over); a round on the
 v6 database was started and stopped unfinished, because its port clock step
 called ``all_fanout``, which this OpenROAD does not have.

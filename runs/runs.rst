@@ -243,5 +243,5 @@ table explain the runs that decided something.
      - 0
      - +0.026 (extracted, fast)
      - 0
-     - 0; DRC at sign-off in the closure record
-     - not recorded
+     - 0; DRC and LVS pass at sign-off
+     - 882,677 um2 of cells
