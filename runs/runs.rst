@@ -201,7 +201,7 @@ table explain the runs that decided something.
      - 0
      - 1,663,090, 56%
    * - v4: registered lane outputs, fitted parasitics, limits (closure record)
-     - 73ccb5f, wt-flow e500859
+     - RTL 73ccb5f; flow of a working tree not kept, whose changes landed in c6a4df4 to 9f14920
      - detailed route, fill, final report
      - -0.105 (extracted)
      - -0.10
@@ -210,7 +210,7 @@ table explain the runs that decided something.
      - 0
      - not recorded
    * - v5: gate buffers, scan ends after the tree (closure record)
-     - 73ccb5f, wt-flow 3947974 and dae3b6f
+     - RTL 73ccb5f; flow of c6a4df4 to 9f14920, clock tree step as in 93bb3eb
      - detailed route, fill, final report
      - -0.314 (extracted)
      - -0.31
