@@ -325,6 +325,17 @@ tree and after global routing with a margin of 0.15 ns. Hold is repaired with
 0.1 ns, because the v3 layout, repaired with 0.05 ns, missed hold by 0.157 ns
 at the slow corner once extracted.
 
+Slew and capacitance are repaired to 65% and 70% of their limits
+(``SLEW_MARGIN`` 35, ``CAP_MARGIN`` 30). On the v6 layout, repaired to 80% of
+both, 19 pins at the slow corner ended over the 0.8 ns data transition at
+sign-off (worst 0.883 ns): long nets from single flops across the block, such
+as lane 3's registered row length into rate control. ``make slew-compare``
+reads those pins on the global route stage's estimate and on sign-off's
+extraction: the extraction read 1.29 to 1.41 times the estimate (0.632 against
+0.883 ns at the worst pin). A pin repaired to 65% of the limit then ends at
+most at 0.65 x 1.41 = 92% of it. The worst capacitance, a bank output repaired
+to 80% of its 64 fF, read 62.2 fF, so capacitance gets 70%.
+
 Constraints
 -----------
 

@@ -52,9 +52,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Repair slew and capacitance to 80% of their limits, so that routed wires stay inside them
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# Repair slew to 65% and capacitance to 70% of their limits, so that routed wires stay inside
+# them: on the v6 layout sign-off's extracted slew read 1.29 to 1.41 times the global route's
+# estimate at all 19 pins over the limit (make slew-compare, runs/closure.rst), and the worst
+# capacitance (a bank output, repaired to 80%) read 62.2 of 64 fF.
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 30
 
 # Clock tree: IHP's fanout limit of 8 binds the leaves, and repair runs after the SDC is read again.
 # CTS_ARGS replaces the stock flags, so the cluster size and buffer distance are repeated there.

@@ -11,7 +11,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/base
 STAMPS = /usr/bin/python3 flow/stamps.py
 
-.PHONY: synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare picture picture-units report-paths check-floorplan clean-flow
+.PHONY: synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare slew-compare picture picture-units report-paths check-floorplan clean-flow
 
 synth:
 	$(STAMPS) restore $(WORK)
@@ -119,6 +119,22 @@ rc-compare:
 	openroad -python -exit -no_splash flow/rc_layers.py $(RESULTS)/6_final.odb $(RC_DIR)/layers.csv
 	/usr/bin/python3 scripts/rc_fit.py --layers $(RC_DIR)/layers.csv --extracted $(RC_DIR)/extract \
 		--estimated $(RC_DIR)/estimate
+
+# Slew of sign-off's slow-corner violators, estimated at global route and
+# extracted, to set the flow's slew margin
+SLEW_DIR ?= build/slew
+SLEW_SIGNOFF ?= build/signoff/full
+slew-compare:
+	mkdir -p $(SLEW_DIR)
+	for source in estimate extract; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_compare.tcl RUN_LOG_NAME_STEM=slew_$$source SLEW_SOURCE=$$source \
+			SLEW_REPORT=$(abspath $(SLEW_SIGNOFF))/timing/func/slow_1p08V_125C/max_slew.rpt \
+			SLEW_SPEF=$(abspath $(SLEW_SIGNOFF))/parasitics/slow_1p08V_125C.spef \
+			SLEW_OUT=$(abspath $(SLEW_DIR))/$$source.csv || exit 1; \
+	done
+	/usr/bin/python3 -c "import csv,sys; a={r['pin']:float(r['slew_ns']) for r in csv.DictReader(open('$(SLEW_DIR)/estimate.csv'))}; \
+		b={r['pin']:float(r['slew_ns']) for r in csv.DictReader(open('$(SLEW_DIR)/extract.csv'))}; \
+		[print('%-60s %.3f %.3f %.2f' % (p, a[p], b[p], b[p]/a[p])) for p in b]"
 
 # Picture of the final layout for the run records
 PICTURE ?= runs/images/karri_cmp_route.png

@@ -199,3 +199,106 @@ reset check 5 of 5, gate share 99.6% and the power ratios 2 of 2. The ECO repair
 extraction (its second round on v5 left one pin 4 ps over); a round on the
 v6 database was started and stopped unfinished, because its port clock step
 called ``all_fanout``, which this OpenROAD does not have.
+
+v7 and v8: port clock through logic, slew margin from the extraction
+---------------------------------------------------------------------
+
+``make slew-compare`` on the v6 databases (``5_1_grt.odb`` with the flow's
+global route estimate, ``6_final.odb`` with sign-off's slow-corner SPEF) at
+the 19 pins that sign-off's slow-corner slew report lists over the limit:
+
+.. list-table:: Slew at the v6 slew violators, ns (slow corner)
+   :header-rows: 1
+
+   * - pin
+     - global route estimate
+     - sign-off extraction
+     - ratio
+   * - ``rate_control_inst/_1774_/B``
+     - 0.632
+     - 0.883
+     - 1.40
+   * - ``g_lane[3].lane_inst/row_words[7]$_DFF_PN0_/SCD``
+     - 0.631
+     - 0.879
+     - 1.39
+   * - ``g_lane[3].lane_inst/row_words[1]$_DFF_PN0_/Q``
+     - 0.631
+     - 0.879
+     - 1.39
+   * - ``g_lane[2].lane_inst/place11406/A``
+     - 0.612
+     - 0.860
+     - 1.41
+   * - ``g_lane[2].lane_inst/_09043_/Y``
+     - 0.610
+     - 0.856
+     - 1.40
+   * - ``rate_control_inst/_1766_/B``
+     - 0.614
+     - 0.837
+     - 1.36
+   * - ``rate_control_inst/_1763_/B``
+     - 0.596
+     - 0.837
+     - 1.40
+   * - ``g_lane[3].lane_inst/row_words[3]$_DFF_PN0_/SCD``
+     - 0.595
+     - 0.835
+     - 1.40
+   * - ``g_lane[3].lane_inst/row_words[4]$_DFF_PN0_/Q``
+     - 0.595
+     - 0.835
+     - 1.40
+   * - ``g_lane[3].lane_inst/packer.row_words[5]$_DFFE_PN0P_/SCD``
+     - 0.613
+     - 0.835
+     - 1.36
+   * - ``g_lane[3].lane_inst/row_words[3]$_DFF_PN0_/Q``
+     - 0.613
+     - 0.835
+     - 1.36
+   * - ``g_lane[0].lane_inst/_11451_/A``
+     - 0.635
+     - 0.825
+     - 1.30
+   * - ``g_lane[0].lane_inst/place14175/A``
+     - 0.635
+     - 0.825
+     - 1.30
+   * - ``g_lane[0].lane_inst/rice.residual_l7[3]$_DFF_PN0_/SCD``
+     - 0.626
+     - 0.823
+     - 1.31
+   * - ``g_lane[0].lane_inst/rice.residual_l7[1]$_DFF_PN0_/Q``
+     - 0.626
+     - 0.823
+     - 1.31
+   * - ``g_lane[3].bank_inst.memory/A_DIN[22]``
+     - 0.476
+     - 0.615
+     - 1.29
+   * - ``rate_control_inst/_1740_/B``
+     - 0.621
+     - 0.811
+     - 1.31
+   * - ``g_lane[3].lane_inst/row_words[0]$_DFF_PN0_/SCD``
+     - 0.620
+     - 0.809
+     - 1.30
+   * - ``g_lane[3].lane_inst/row_words[7]$_DFF_PN0_/Q``
+     - 0.620
+     - 0.808
+     - 1.30
+
+Every one of them was repaired at global route to the 0.64 ns that a slew
+margin of 20% gives, and read 1.29 to 1.41 times more once extracted; the
+nets are 500 to 670 um long, driven by a single scan flop (``sg13g2_sdfrbpq_1``)
+or a two-input gate. The cause is the estimate's slew on long nets, not a
+missing repair, so the flow's ``SLEW_MARGIN`` rises from 20 to 35 (0.52 ns at
+global route, at most 0.73 ns at the ratio of 1.41) and ``CAP_MARGIN`` from 20
+to 30 (the worst capacitance, at a bank output, read 62.2 of 64 fF in v6).
+
+v7 is the committed flow of the v6 closure round with the fourth version of
+``flow/port_clock.tcl``, run as ``make signoff`` from a fresh clone with an
+empty build folder. v8 adds the margins above, also from a fresh clone.
