@@ -302,3 +302,36 @@ to 30 (the worst capacitance, at a bank output, read 62.2 of 64 fF in v6).
 v7 is the committed flow of the v6 closure round with the fourth version of
 ``flow/port_clock.tcl``, run as ``make signoff`` from a fresh clone with an
 empty build folder. v8 adds the margins above, also from a fresh clone.
+
+Results of v7 and v8, each read with ``signoff run --only
+slack,clocks,electrical -j 4`` on its final database (the whole runs that
+their ``make signoff`` started were stopped for v7 and left to run for v8):
+
+.. code-block:: text
+
+   v7 (12090a3)  Port clock: clkbuf_regs_0_clk moved from 3.158 to 2.227 ns for g_lane[0].lane_inst/input_stage.sof (0.856 late)
+                 Final slow: setup 0.309 ns, hold 0.130 ns / Final fast: setup 3.276 ns, hold -0.001 ns
+                 pass port_skew/func/slow_1p08V_125C/clk: 0.30838 ns (at most 0.5), stream_fifo_inst/count_q[2] at 3.488, mean 3.18
+                 fail hold/func/fast_1p32V_m40C: -0.004721 ns, scan_in[9] to g_lane[1].lane_inst/row_closed/SCD
+                 fail slew/func/slow_1p08V_125C: 8 pins over; worst rate_control_inst/_1763_/B 0.8537 ns (at most 0.8)
+   v8 (936f097)  Final slow: setup 0.095 ns, hold 0.150 ns / Final fast: setup 3.193 ns, hold 0.055 ns
+                 pass port_skew/func/slow_1p08V_125C/clk: 0.29222 ns (at most 0.5), mean 3.23; 0 of 207 port registers over
+                 pass slack: 57 of 57 items (setup +0.095 ns, hold +0.055 ns)
+                 fail slew/func/slow_1p08V_125C: 2 pins over; worst g_lane[0].lane_inst/wire16209/A 0.8958 ns,
+                      g_lane[0].lane_inst/hold19108/X 0.8936 ns
+
+Port skew is closed by the fourth ``flow/port_clock.tcl``: with the
+registers that the pixel ports reach through logic counted, the ungated
+registers' subtree moves 0.7 to 0.9 ns up its delay chain, and the worst port
+register sits 0.29 to 0.31 ns after the mean at slow in both runs (0.887 ns in
+v6). The slew margin of v8 took the rate control inputs under the limit; the
+two pins left are the output of a hold cell that hold repair at global route
+put on a long net after the stage's repair_design, and the repeater it
+drives. v7's one hold miss (5 ps, a scan input whose chain start sits
+0.18 ns after the fast-corner reference) is 0.115 ns worse than its global
+route estimate; v8, with the same hold margin, met hold by 0.055 ns.
+
+v9 (e1d6799) repairs slew and capacitance once more on the global routes
+after timing repair, in the hook after global routing
+(``flow/antenna.tcl``); on v8's clock tree database that pass found 5 slew
+and 1 capacitance violations, buffered or resized them, and left none.
