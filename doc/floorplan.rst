@@ -147,8 +147,8 @@ Placement by unit
 .. figure:: ../runs/images/karri_cmp_units.png
    :alt: Placed standard cells coloured by unit, with the SRAM macros and the north and west pins
 
-   Standard cells of the placed database (``3_place.odb``) of the v6 flow
-   run at commit a9df462, coloured by the unit in their instance names.
+   Standard cells of the placed database (``3_place.odb``) of the v9 flow
+   run at commit e1d6799, coloured by the unit in their instance names.
 
 Each lane's input stage, quantizer and predictor sit in the north band under
 the lane's own pins, and its packer and descriptor FIFO sit beside its bank,
@@ -266,6 +266,19 @@ The flow then reads the constraints again with ``clock_tree_built`` set
 (``flow/post_cts.tcl``) and repairs setup and hold against the propagated
 clocks. The SRAMs are no sinks of the tree, so the mean arrival that the port
 budgets count from is the registers' own.
+
+Sign-off holds every port register within 0.5 ns of that mean. The tree
+builder balances the ungated registers and the pixel input registers, which
+sit behind one clock gate, against the registers behind two or three gates
+and the SRAM lead, through delay chains of up to 30 buffers, and the far
+leaves of the ungated subtree arrived up to 0.9 ns after the mean (v6: the
+lanes' ``unit_enable`` registers, 0.887 ns). Before timing repair,
+``flow/port_clock.tcl`` finds the registers that a pixel port reaches through
+up to four cells, and hangs each subtree with a register later than the mean
+by more than 0.1 ns on an earlier tap of its own delay chain. In the v9 run
+(commit e1d6799) it moved the four lanes' pixel data subtrees by 0.20 to
+0.53 ns and the ungated registers' subtree by 0.72 ns, and sign-off read the
+worst port register 0.29 ns after the mean at slow (``runs/closure.rst``).
 
 The SRAM clock pins are driven ahead of the registers around them by at least
 0.9 ns at the slow corner, as the specification's memory section derives.

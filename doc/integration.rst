@@ -165,7 +165,7 @@ SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block, so
 the block has one supply pair.
 
 The static IR drop of the block itself, from its TopMetal1 pins down to the
-cells, is given below for the whole sign-off run on the v6 routed database
+cells, is given below for the whole sign-off run on the signed-off v9 routed database
 (workload run, typical corner). It assumes that every strap is held at the
 supply along its length. The drops of the levels add, so the chip's grid down
 to the straps may drop at most the rest of the specification's 3% per rail.
@@ -180,10 +180,10 @@ to the straps may drop at most the rest of the specification's 3% per rail.
    * - ``VDD``
      - 0.21
      - 2.79
-     - whole sign-off run on the v6 database
+     - whole sign-off run on the v9 database
    * - ``VSS``
-     - 1.57
-     - 1.43
+     - 1.64
+     - 1.36
      - the same
 
 Clocks
@@ -409,7 +409,7 @@ Power
 -----
 
 The table gives the power of the three workloads at the typical corner, from
-one ``signoff run --only power`` of each workload on the v6 routed database,
+one ``signoff run --only power`` of each workload on the signed-off v9 routed database,
 which ``make views-power`` collects into ``karri_cmp_power.csv``. The
 activity comes from the testbench run of each workload over its whole
 simulated time (the eight full-rate frames of the workload make 97% of it).
@@ -418,7 +418,7 @@ therefore the totals, rest on the typical Liberty model of the SRAMs and are
 estimates. The ratios are the specification's targets, taken on
 standard-cell power.
 
-.. list-table:: Power of the three workloads, v6 routed database
+.. list-table:: Power of the three workloads, v9 routed database (make signoff, commit deae5cc)
    :header-rows: 1
 
    * - Workload
@@ -428,46 +428,46 @@ standard-cell power.
      - Share of full load
      - Limit
    * - full load (``+test=workload``)
-     - 56.75
+     - 56.78
      - 14.60
-     - 42.15
+     - 42.18
      - 100%
      - --
    * - idle (``+test=idle``)
      - 6.32
      - 0.04
-     - 6.29
+     - 6.28
      - 14.9%
      - 15%, met
    * - partial load, lanes 0 and 1 (``+test=partial``)
-     - 29.31
+     - 29.26
      - 6.75
-     - 22.57
-     - 53.5%
+     - 22.51
+     - 53.4%
      - 58%, met
 
-The idle margin is small. Against the v3 database (5.16 of 36.69 mW, 14.1%)
-the full load rose by 5.5 mW and idle by 1.1 mW: the bounded clock nets add
-clock buffers that run in idle too, and the registered lane outputs and the
-larger hold repair add cells that switch at full load. The ungated
-registers' delay chains of the tree still toggle at the full clock rate in
-idle.
+The idle margin is small (6.283 of 42.180 mW, 14.9%). Against the v3
+database (5.16 of 36.69 mW, 14.1%) the full load rose by 5.5 mW and idle by
+1.1 mW: the bounded clock nets add clock buffers that run in idle too, and
+the registered lane outputs and the larger hold repair add cells that switch
+at full load. The ungated registers' delay chains of the tree still toggle at
+the full clock rate in idle. The closure runs after v6 moved none of these
+figures by more than 0.1 mW.
 
 Reading the views back
 ----------------------
 
 ``make read-views`` reads each view once with the tool that a top level
 would use, and prints what it compared. It is a reading for the record, not
-a test suite, and it repeats no sign-off check. The first reading was made on the v3 routed database (flow of commit
-4710bb8), and the table below gives its figures. ``make views`` and ``make
-read-views`` were run again on the v6 routed database (flow of commit
-a9df462), which is the best routed database so far and is not signed off
-(port skew and data transition misses, ``signoff/pending``). That reading
-found 51,316 instances with 8 macros (the database's 156,630 less its
-105,314 fill cells), 191 ports, 249 pin table rows matching the LEF's 249 pin
-shapes, chains of 456 or 457 flops and the ring chain of 78, the supply
-netlist with no pin unconnected, the timing models within 0.087 ns (slow)
-and 0.036 ns (fast) of the database at the ports, and no shape on TopMetal2.
+a test suite, and it repeats no sign-off check. The table and the excerpt
+below are from ``make read-views`` on the views that ``make signoff`` built
+from the signed-off v9 database (fresh clone of commit deae5cc). It found
+51,548 instances with 8 macros (the database's 156,937 less its 105,389
+fill cells), 191 ports, 249 pin table rows matching the LEF's 249 pin shapes,
+chains of 456 or 457 flops and the ring chain of 78, the supply netlist with
+no pin unconnected, the timing models within 0.088 ns (slow) and 0.037 ns
+(fast) of the database at the ports, each mode's SDC giving the writing
+session's slack at both corners, and no shape on TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +480,8 @@ and 0.036 ns (fast) of the database at the ports, and no shape on TopMetal2.
        ``link_design``)
      - instances and ports of the linked netlist against the database, and
        the LEF outline against the die
-     - 48,667 instances with 8 macros, which is the database's 157,637 less
-       its 108,970 fill cells, and 191 ports (193 with the supplies). Both
+     - 51,548 instances with 8 macros, which is the database's 156,937 less
+       its 105,389 fill cells, and 191 ports (193 with the supplies). Both
        outlines are 2,207.52 x 1,379.70 um.
    * - Abstract's layers
      - pin shapes and obstructions by layer
@@ -490,22 +490,23 @@ and 0.036 ns (fast) of the database at the ports, and no shape on TopMetal2.
    * - Pin table against the LEF
      - every pin shape by name, layer and centre
      - 249 rows and 249 shapes, none found in only one. In a copy of the
-       table with ``pix0_valid`` moved by one site, the reading listed that
-       pin in both places.
+       table with ``pix0_valid`` moved by one site (a reading of the v3
+       views), the reading listed that pin in both places.
    * - Supply netlist in OpenROAD
      - every cell's supply pins
-     - 48,675 pins on ``VDD`` (the SRAMs have two each), 48,667 on ``VSS``,
+     - 51,556 pins on ``VDD`` (the SRAMs have two each), 51,548 on ``VSS``,
        none open
    * - Scan chains in the netlist
      - flops from each ``scan_in`` to its ``scan_out``, through buffers
-     - 439 or 440 on chains 0 to 14, 78 on chain 15, each ending on its own
+     - 456 or 457 on chains 0 to 14, 78 on chain 15, each ending on its own
        ``scan_out``
    * - Timing models against the database, at each corner with its own SPEF
      - slack of five inputs (setup and hold) and five outputs, with no
        derate, uncertainty or driver, on a top level of one instance and on
        the database itself
      - setup and hold equal within 1 ps, the model's clock-to-output later
-       by 0.087 ns at slow and 0.036 ns at fast
+       by 0.087 to 0.088 ns at slow (0.043 ns at ``ring_out``) and 0.036 to
+       0.037 ns at fast
    * - Each mode's SDC on the netlist and both SPEFs alone, in OpenROAD
      - worst setup and hold slack at both corners against the writing
        session
@@ -517,46 +518,47 @@ and 0.036 ns (fast) of the database at the ports, and no shape on TopMetal2.
 
 .. code-block:: text
 
-   Views: 579 statements in .../build/views/sdc/karri_cmp_func.sdc, setup -0.948 ns at slow,
-     hold -0.157 ns at slow, setup 3.215 ns at fast, hold -0.045 ns at fast
-   Read: clk mean arrival at the registers 3.069 ns at slow
-   Read: ring_clk mean arrival at the registers 1.308 ns at slow
-   Read: ring_out earliest change 2.696 ns after the clock edge at the pin, slow
+   Views: 583 statements in .../build/views/sdc/karri_cmp_func.sdc, setup 0.077 ns at slow,
+     hold 0.133 ns at slow, setup 3.126 ns at fast, hold 0.049 ns at fast
+   Read: clk mean arrival at the registers 3.176 ns at slow
+   Read: ring_clk mean arrival at the registers 1.301 ns at slow
+   Read: ring_out earliest change 2.636 ns after the clock edge at the pin, slow
    Read: slack at the block's ports, slow corner: database, timing model, difference, and the model's arc (ns)
-     pix0_data[0]   setup     9.988    9.988  +0.000   setup -1.655
-     pix0_data[0]   hold     -1.803   -1.803  -0.000   hold 1.803
-     out_ready      hold     -2.436   -2.436  -0.000   hold 2.436
-     ring_in        setup    48.833   48.833  -0.000   setup 1.167
-     ring_in        hold     -0.522   -0.522  +0.000   hold 0.522
-     out_data[0]    output    4.680    4.593  -0.087   clock to output 3.740
-     ring_out       output   47.140   47.054  -0.087   clock to output 2.946
-   Read: largest difference at slow 0.087 ns
-   Read: netlist 48667 instances (8 macros), 191 ports
-   Read: database 157637 instances, 108970 of them fill cells, 193 ports with the two supplies
+     pix0_data[0]   setup     9.910    9.910  -0.000   setup -1.577
+     pix0_data[0]   hold     -1.732   -1.732  -0.000   hold 1.732
+     out_ready      setup     8.043    8.043  -0.000   setup 0.290
+     out_ready      hold     -1.950   -1.950  +0.000   hold 1.950
+     ring_in        setup    48.691   48.691  +0.000   setup 1.309
+     ring_in        hold     -0.514   -0.514  -0.000   hold 0.514
+     out_data[0]    output    4.227    4.140  -0.087   clock to output 4.193
+     out_valid      output    3.978    3.891  -0.087   clock to output 4.442
+     ring_out       output   47.257   47.214  -0.043   clock to output 2.786
+   Read: largest difference at slow 0.088 ns
+   Read: largest difference at fast 0.037 ns
+   Read: netlist 51548 instances (8 macros), 191 ports
+   Read: database 156937 instances, 105389 of them fill cells, 193 ports with the two supplies
    Read: pin table 249 rows, LEF 249 pin shapes, 0 found in one and not the other
-   Read: supply netlist 48667 instances, 193 ports, supply pins on nets: VDD 48675 VSS 48667, unconnected: 0
+   Read: supply netlist 51548 instances, 193 ports, supply pins on nets: VDD 51556 VSS 51548, unconnected: 0
    Read: func constraints on the netlist, worst slack against the writing session (ns)
-     slow  setup   -0.948   -0.948
-     slow  hold    -0.157   -0.157
-     fast  setup    3.215    3.215
-     fast  hold    -0.045   -0.045
+     slow  setup    0.077    0.077
+     slow  hold     0.133    0.133
+     fast  setup    3.126    3.126
+     fast  hold     0.049    0.049
    Read: GDS fill shapes by layer: Activ 0, GatPoly 0, Metal1 0, Metal2 0, Metal3 0, Metal4 0, Metal5 0, TopMetal1 0, TopMetal2 0
    Read: GDS TopMetal2 shapes: 0
-   power table: idle         build/signoff/power-idle/report.json: 5.192 mW in all, 0.036 mW in macros (power check pass)
-   power table: written to build/views/karri_cmp_power.csv
 
-The model's clock-to-output is later than the database's by the same amount
-at every output, so it errs on the safe side for setup and is not used for
-hold. The abstract gives the supply pins exactly as the straps are drawn.
+The model's clock-to-output is later than the database's by 0.087 to
+0.088 ns at every core output read (0.043 ns at ``ring_out``), so it errs on
+the safe side for setup and is not used for hold. The abstract gives the supply pins exactly as the straps are drawn.
 The database also gives the supplies a 0.2 um pin on Metal5 wherever a
-Metal5 strap meets the east or west edge (113 in all). The abstract leaves
+Metal5 strap meets the east or west edge (113 counted in the v3 database,
+not counted again). The abstract leaves
 these out, since they lie under its obstruction and the chip connects on
 TopMetal1, but the GDS still carries a ``VDD`` and a ``VSS`` label on Metal5.
 
-The power table was written afterwards by ``make views-power``, from the
-three power runs on the same database. Their reports do not name the
-database, because it lies outside this checkout, so the table's database
-column is empty. The following were not read. The models were read at ten
+The power table was written by ``make views-power`` within ``make
+signoff``, from the three power runs on the same database, and names it.
+The following were not read. The models were read at ten
 ports, not at every port. The GDS was not compared shape by
 shape with the database, and no LVS or DRC was run on it here, because
 sign-off does both.
@@ -564,15 +566,17 @@ sign-off does both.
 Open items
 ----------
 
-The views named in this guide come from the v6 routed database, the best so
-far, which is **not signed off**. Its whole sign-off run met setup and hold
-in every mode and corner, DRC, LVS, IR drop and the power ratios, and left
-these open, each with its figure in ``signoff/pending``:
+None. The views named in this guide come from the v9 routed database
+(``make signoff`` on a fresh clone of commit deae5cc, flow of commit
+e1d6799), whose whole sign-off run gave SIGNOFF PASS, and which release 1.0
+carries. Points to know, none of them a miss:
 
-- Port skew of 0.887 ns at slow against 0.5 ns at 12 of 207 port registers,
-  the lanes' ``unit_enable`` registers behind the pixel valid. Inputs that
-  reach them meet their budget from the registers' mean arrival, but these
-  registers are clocked up to 0.9 ns after it.
-- Transition of up to 0.883 ns against the constraints' 0.8 ns at 19 pins
-  inside the block, on nets from lane 3 to rate control. They do not touch
-  a port.
+- Setup slack is +0.077 ns at slow on the path from the configuration
+  registers into rate control, and hold slack +0.049 ns at fast, both read
+  on the block alone with sign-off's extraction; flat timing at the top was
+  not run here.
+- The models' clock-to-output is later than the database's (see `Reading
+  the views back`_): take hold at the outputs from the fast model only as a
+  bound.
+- The SRAMs' power, and so the totals in the power table, rest on the
+  kit's typical SRAM model and are estimates.

@@ -335,3 +335,66 @@ v9 (e1d6799) repairs slew and capacitance once more on the global routes
 after timing repair, in the hook after global routing
 (``flow/antenna.tcl``); on v8's clock tree database that pass found 5 slew
 and 1 capacitance violations, buffered or resized them, and left none.
+
+v9: ``make signoff`` from a fresh clone
+---------------------------------------
+
+v9 is ``make signoff`` on a fresh clone of main with ``build/`` a link to an
+empty folder under ``/var/cache``. The clone was made at e1d6799; before its
+whole sign-off run began, it was brought to deae5cc, which changes only this
+record and empties ``signoff/pending`` (the flow, constraints and RTL are those
+of e1d6799). Up to global routing the run equals v8, since no input of those
+stages changed; the extra slew pass after hold repair then found:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1498 hold buffers.     (after the tree)
+   [INFO RSZ-0032] Inserted 226 hold buffers.      (global route)
+   [INFO RSZ-0034] Found 5 slew violations.        (the extra pass, after hold repair)
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0039] Resized 3 instances.
+   [INFO RSZ-0038] Inserted 1 buffers in 4 nets.
+   [INFO DRT-0199]   Number of violations = 0.
+   Final slow: setup 0.076 ns, hold 0.133 ns
+   Final fast: setup 3.195 ns, hold 0.054 ns
+
+The whole run (``signoff run signoff/karri_cmp.toml -j 8 --record``, 36
+minutes, DRC 2,171 s) gave SIGNOFF PASS with 30 checks passed and frozen,
+rebuilt, levels and record not applicable (record wrote ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   pass setup/func/slow_1p08V_125C: 0.076669 ns, config_regs_inst/cfg_budget[2] to rate_control_inst/g_lane[0].hold_q/D
+   pass hold/shift/fast_1p32V_m40C: 0.049267 ns
+   pass port_skew/func/slow_1p08V_125C/clk: 0.28662 ns (at most 0.5), stream_fifo_inst/count_q[2] at 3.518, mean 3.231; 0 of 207 port registers over
+   pass slew/func/typ_1p20V_25C: 59.269 ps (at most 150); 0 of 6931 pins over
+   pass slew/func/slow_1p08V_125C: 0 pins over; worst g_lane[3].bank_inst.memory/A_DIN[0] 0.5359 ns (at most 0.5952)
+   pass capacitance/func/slow_1p08V_125C: 0 pins over; worst g_lane[1].lane_inst/line_buffer.memory/B_DOUT[14] 45.23 fF (at most 64)
+   pass drop/VSS: 1.6401 % (at most 3); drop/VDD: 0.20992 %
+   pass drc: ran 862 KLayout rules; lvs: compared 156937 instances, 51946 nets and 193 ports
+   SIGNOFF PASS karri_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table:: Before and after, slow corner unless named (whole runs)
+   :header-rows: 1
+
+   * - Class
+     - v6
+     - v9
+   * - setup
+     - +0.157 ns
+     - +0.077 ns
+   * - hold (fast)
+     - +0.029 ns
+     - +0.049 ns
+   * - port skew
+     - 0.887 ns, 12 of 207 over
+     - 0.287 ns, none over
+   * - data transition
+     - 0.883 ns, 19 pins over 0.8
+     - 0.536 ns at a bank input (its limit 0.595), none over
+   * - worst capacitance
+     - 62.2 of 64 fF
+     - 45.2 of 64 fF
+   * - IR drop, VSS
+     - 1.57%
+     - 1.64%

@@ -245,3 +245,30 @@ table explain the runs that decided something.
      - 0
      - 0; DRC and LVS pass at sign-off
      - 882,677 um2 of cells
+   * - v7: port clock through logic, from a fresh clone (closure record)
+     - 12090a3
+     - detailed route, fill, final report; --only slack,clocks,electrical
+     - +0.309 (extracted), +0.309 at sign-off
+     - 0
+     - -0.001 (extracted, fast); -0.005 at sign-off
+     - 0
+     - 0
+     - 1,714,458 um2, 58%
+   * - v8: slew margin 35, capacitance margin 30, from a fresh clone (closure record)
+     - 936f097
+     - detailed route, fill, final report; whole sign-off run
+     - +0.095 (extracted), +0.095 at sign-off
+     - 0
+     - +0.055 (extracted, fast and at sign-off)
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - 1,718,807 um2, 58%
+   * - v9: slew repaired again after hold repair; make signoff from a fresh clone (closure record)
+     - e1d6799 (run at deae5cc)
+     - detailed route, fill, final report; whole sign-off run, SIGNOFF PASS
+     - +0.076 (extracted), +0.077 at sign-off
+     - 0
+     - +0.054 (extracted, fast), +0.049 at sign-off
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - 1,718,825 um2, 58%

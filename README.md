@@ -10,77 +10,68 @@ about 38,200 logic cells at `CONTEXTS` = 8.
 
 ![Routed block](runs/images/karri_cmp_route.png)
 
-The block is **not signed off**: no whole sign-off run has given SIGNOFF PASS
-yet. The figures below come from the whole run on the routed database of the
-v6 flow (RTL, constraints and flow of commit a9df462, built from an empty
-build folder; `runs/closure.rst`), whose figures are in `runs/signoff.csv`.
-That run passed 27 checks, DRC, LVS, gate simulation, mutants, coverage, IR
-drop, power and the outline and throughput goals among them, and left port
-skew (`clocks`) and data transition (`electrical`) open. Its verdict was
-SIGNOFF FAIL only because two pending rows (slack and record) had nothing
-left to cover; they are removed.
+The block is **signed off**: one `make signoff` on a fresh clone of main,
+with `build/` a link to an empty folder, gave **SIGNOFF PASS** at
+`karri_cmp`. The clone was made at commit e1d6799 (RTL, constraints and
+flow) and brought to deae5cc, which changes only records and empties
+`signoff/pending`, before its whole sign-off run began. The run: 30 checks passed and 4 had
+nothing to judge (frozen, rebuilt, levels, and record, which wrote
+`runs/signoff.csv`). This is the v9 run of `runs/closure.rst`. Every figure
+below comes from it, unless its row says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow_1p08V_125C with 5% OCV, setup | +0.157 ns, met in every mode and corner | whole run on v6 |
-| Hold at slow and fast | +0.029 ns worst (met at slow, typical and fast in every mode) | whole run on v6 |
-| Starting utilization 52%, outline fixed at RTL freeze | 2,207.52 x 1,379.70 um (3.0457 mm2, north edge 1.600 times the depth); the netlist after the registered lane outputs starts at about 52.7% | whole run on v6 (goals), `runs/rtl_freeze.rst` |
-| Static IR drop within 3% per rail | 0.21% on VDD, 1.57% on VSS | whole run on v6 |
-| Idle standard-cell power at most 15% of full load | 14.9% (6.29 of 42.15 mW) | `--only power` runs on v6 |
-| Partial load at most 58% of full load | 53.5% (22.57 of 42.15 mW) | the same |
-| At least 90% of flops behind clock gates | 99.6% (6,904 of 6,931 flops) | `make gate-share` on v6 |
-| Throughput, one frame in 32,768 cycles | 32,768, the sustained frame period over eight frames, each frame's lag 162 to 266 cycles against a bound of 4,544 | bench workload, whole run on v6 |
+| 120 MHz at slow_1p08V_125C with 5% OCV, setup | +0.077 ns (rate control's `hold_q` from the budget register), met in every mode and corner | whole run, v9 |
+| Hold at slow, typical and fast | +0.049 ns worst (fast corner, shift mode), met in every mode and corner | whole run, v9 |
+| Port registers within 0.5 ns of the clock's mean arrival | 0.287 ns at slow (0 of 207 port registers over); clock slew 59 ps at typical against 150 | whole run, v9 |
+| Transition, capacitance and fanout limits | 0 pins over; worst data transition 0.536 ns at a bank input (limit 0.595), worst capacitance 45.2 of 64 fF, fanout 8 of 8 | whole run, v9 |
+| Starting utilization 52%, outline fixed at RTL freeze | 2,207.52 x 1,379.70 um (3.0457 mm2, north edge 1.600 times the depth); 58.0% of the core after routing with the macros | whole run, v9 (goals), `runs/rtl_freeze.rst` |
+| Static IR drop within 3% per rail | 0.21% on VDD, 1.64% on VSS | whole run, v9 |
+| Idle standard-cell power at most 15% of full load | 14.9% (6.283 of 42.180 mW) | `--only power` runs in `make signoff`, v9 |
+| Partial load at most 58% of full load | 53.4% (22.514 of 42.180 mW) | the same |
+| At least 90% of flops behind clock gates | 99.6% (6,904 of 6,931 flops) | `make gate-share` in `make signoff`, v9 |
+| Throughput, one frame in 32,768 cycles | 32,768, the sustained frame period over eight frames, each under the lag bound of 4,544 cycles | bench workload, whole run, v9 |
 | Input register to bank write at most 13 cycles | 10 cycles (11 for the second of two words) | `doc/interface.rst` |
-| About 32,000 cells, CONTEXTS 8 to 24 | 40,602 cells in the synthesized netlist as sign-off counts them (38,167 logic cells in the synthesis report); CONTEXTS = 8 | sign-off `size` |
-| Bench, mutants, coverage, gate simulation | 12 runs of 16 directed tests; mutants 30 of 30 and 20 of 20; 100% of lines and branches; 24 of 24 gate simulations | whole run on v6 |
-| DRC and LVS (IHP decks, no waiver) | DRC passes (3 of 3 items, 2,318 s) and LVS 11 of 11 | whole run on v6 |
+| About 32,000 cells, CONTEXTS 8 to 24 | 40,602 cells in the synthesized netlist, 38,166 of them logic cells, buffers and ties aside (the locked limit plans 64,000); CONTEXTS = 8 | whole run, v9 (`size`) |
+| Bench, mutants, coverage, gate simulation | 12 runs of 16 directed tests; mutants 30 of 30 and 20 of 20; 100% of lines and branches; 24 of 24 gate simulations | whole run, v9 |
+| DRC and LVS (IHP decks, no waiver) | DRC 0 violations (862 rules, 2,171 s); LVS 11 of 11, 156,937 instances compared | whole run, v9 |
 
 ## Status
 
 Closed:
 
-- Specification, interface guide, review table and integration guide
-  (`doc/`); the bit-exact reference model and the ring frame model with
+- Specification, interface guide, review table, clock plan and integration
+  guide (`doc/`); the bit-exact reference model and the ring frame model with
   their tests, and the golden case.
 - The whole RTL at full size, frozen at e6cc652 and changed since only for
-  the reasons listed in `runs/rtl_freeze.rst`. The lane outputs that rate
-  control and the merger read now leave each lane from flops, which took the
-  worst setup path of the v3 layout (-0.948 ns) out of the block.
+  the reasons listed in `runs/rtl_freeze.rst` (the lane outputs that rate
+  control and the merger read leave each lane from flops).
 - The testbench's throughput figure is the sustained frame period over eight
   frames, printed only when every frame arrives whole, bit-exact and within
   a lag bound that the specification derives.
-- Constraints by mode with a reason beside every exception, now with
-  transition limits (0.8 ns data, 0.23 ns clock) and the fanout limit of 8.
-- The flow's wire parasitics are fitted to sign-off's extraction at each
-  corner (`runs/rc_correlation.rst`), and the repair margins derive from the
-  remaining difference.
-- Clock nets are bounded after the tree (a buffer beside each clock gate
-  with far loads, branch buffers copied or moved to far sinks), the scan
-  chains end on flops whose clock arrives near the registers' mean, the scan
-  ports are buffered where the chains are stitched, and the pixel input
-  registers move to earlier taps of their delay chains.
-- The ECO routes through the flow's own detailed route, fill and final
-  stages; its two rounds on v5 ended with 0 router violations, where the v3
-  ECO had left about 9,850 minimum-area violations.
-- The hand-off views (`make views`) and their reading back (`make
-  read-views`), the placement picture by unit (`doc/floorplan.rst`) and the
-  power table.
+- Constraints by mode with a reason beside every exception, with transition
+  limits (0.8 ns data, 0.23 ns clock) and the fanout limit of 8.
+- Closure (`runs/closure.rst`): wire parasitics fitted to sign-off's
+  extraction and repair margins derived from what differs (setup 0.15 ns,
+  hold 0.1 ns, slew to 65% and capacitance to 70% of their limits); bounded
+  clock nets; scan ends and the pixel port registers' subtrees moved to the
+  clock's mean arrival; a second slew repair after hold repair at global
+  route. The routed database meets every sign-off check without an ECO.
+- `make signoff` from a fresh clone rebuilds the block and the views and
+  gives SIGNOFF PASS (time below); the project's own checks pass on the same
+  database: scan shift 17 of 17, the four-state reset check 5 of 5, gate share 99.6% and the power ratios 2 of 2.
+- Release 1.0 (see Release).
 
-Open (each stands in `signoff/pending` with its figure):
+Open: nothing in `signoff/pending`. Noticed and left as they are:
 
-- Port skew of 0.887 ns at slow against 0.5 ns at 12 of 207 port registers:
-  the lanes' `unit_enable` registers, which the pixel valid reaches through
-  logic, are clocked up to 0.9 ns after the registers' mean. The v6 flow
-  moved only the pixel data registers' subtrees to earlier taps; the
-  committed `flow/port_clock.tcl` also takes the registers behind the pixel
-  ports through logic, but it has not run through a full flow.
-- 19 pins over the constraints' 0.8 ns data transition at slow, worst
-  0.883 ns, on nets from lane 3's registered row length to rate control. The
-  ECO repairs such nets on the extraction, but its round on the v6 database
-  was not completed.
-- `make signoff` has not been run end to end from a clean checkout; the v6
-  flow ran from an empty build folder and its whole run by hand. No release
-  has been made yet (see Release).
+- Margins are small: setup +0.077 ns on the path from the configuration
+  registers through rate control's comparisons into `hold_q` (about 23
+  cells, with no spare cycle, `runs/closure.rst`), hold +0.049 ns, and idle
+  power 14.9% against 15% (a margin of 0.1 point).
+- Hold repair adds about 1,720 delay cells (1,498 after the tree, 226 at
+  global route).
+- The locked limits plan 64,000 cells where the requirements plan about
+  32,000; the size check passes either way.
 
 ## Running it
 
@@ -96,12 +87,14 @@ empty HOME took 17.5 minutes on this machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, writes the
 hand-off views into `build/views/`, runs the whole sign-off with `--record`,
-the two extra power workloads and the project's own checks, and fails unless
-the whole run gives SIGNOFF PASS. Its parts were run one by one in this
-round: the v6 flow from an empty build folder took 45 minutes on eight
-threads and the whole sign-off run about 25 minutes on ten. `make signoff`
-itself was not run end to end from a clean checkout in this round. `make eco`
-runs the ECO on the routed database as a flow variant of its own.
+the two extra power workloads, the power table and the project's own checks,
+and fails unless the whole run gives SIGNOFF PASS. On that fresh clone
+with an empty build folder it took 98 minutes (5,874 s) on this machine
+(15 cores, with other runs beside it): the flow 44 minutes on eight threads,
+the whole sign-off run 37 minutes on eight, DRC the longest check at 2,171 s.
+`make read-views` reads the views back (`doc/integration.rst`). `make eco`
+runs an ECO on the routed database as a flow variant of its own; the signed
+off database needed none.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only its SIGNOFF PASS counts as signed off),
