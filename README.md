@@ -105,12 +105,16 @@ environment under `build/`.
 
 ## Release
 
-No release has been made. Release 1.0 is to be cut from the signed-off
-database; until closure ends, `make views` builds the hand-off views (GDS,
-LEF, slow and fast Liberty, netlists with and without supplies, slow and
-fast SPEF, one SDC per mode, the pin table and the power table) from the
-best routed database, v6, which is **not signed off**, and
-`doc/integration.rst` gives what was read back from them and the open items.
+Release 1.0 is the commit tagged `v1.0` (annotated), which adds its record,
+`runs/release.rst`. It carries the signed-off v9 database: `signoff run
+signoff/karri_cmp.toml --release` on that database gave **SIGNOFF PASS**
+(31 checks passed, the record of `runs/signoff.csv` among them; frozen,
+rebuilt and levels not applicable). `make views` builds its hand-off views
+into `build/views/` from a clean checkout, as `make signoff` does: GDS, LEF,
+slow and fast Liberty, the netlist with and without supplies, slow and fast
+SPEF, one SDC per mode, the pin table and the power table.
+`doc/integration.rst` is the integration guide, with what was read back
+from the views.
 
 ## Contents
 
