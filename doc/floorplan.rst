@@ -293,15 +293,16 @@ from it, and the flow prints it after the tree and after routing.
      - Least lead, slow corner
      - Least lead, fast corner
    * - Banks
-     - 2.19 ns
-     - 0.94 ns
+     - 2.15 ns
+     - 0.91 ns
    * - Line buffers
      - 1.28 ns
-     - 0.56 ns
+     - 0.54 ns
 
-These figures are from the tree of the v6 flow run (commit a9df462) before
-routing; after routing the least leads are 1.238 ns and 0.518 ns. The
-delay cells of the fallback are therefore not needed.
+These figures are from the final report of the signed-off v9 flow run
+(commit e1d6799), after routing and extraction. The v6 run read 1.238 ns and
+0.518 ns at the least after routing. The delay cells of the fallback are
+therefore not needed.
 
 Scan chains
 -----------

@@ -451,8 +451,8 @@ database (5.16 of 36.69 mW, 14.1%) the full load rose by 5.5 mW and idle by
 1.1 mW: the bounded clock nets add clock buffers that run in idle too, and
 the registered lane outputs and the larger hold repair add cells that switch
 at full load. The ungated registers' delay chains of the tree still toggle at
-the full clock rate in idle. The closure runs after v6 moved none of these
-figures by more than 0.1 mW.
+the full clock rate in idle. The v8 and v9 runs moved none of these figures
+by more than 0.1 mW from v6 (42.15, 6.29 and 22.57 mW).
 
 Reading the views back
 ----------------------

@@ -36,6 +36,17 @@ below comes from it, unless its row says otherwise.
 | Bench, mutants, coverage, gate simulation | 12 runs of 16 directed tests; mutants 30 of 30 and 20 of 20; 100% of lines and branches; 24 of 24 gate simulations | whole run, v9 |
 | DRC and LVS (IHP decks, no waiver) | DRC 0 violations (862 rules, 2,171 s); LVS 11 of 11, 156,937 instances compared | whole run, v9 |
 
+Power at the typical corner, one `signoff run --only power` of each
+workload in `make signoff` on the v9 database, activity from the bench run
+of that workload (`doc/integration.rst`); the SRAMs' share rests on their
+typical model, so the totals are estimates:
+
+| Workload | Total (mW, estimate) | Macros (mW, estimate) | Standard cells (mW) | Share of full load |
+|---|---|---|---|---|
+| full load (`+test=workload`) | 56.78 | 14.60 | 42.18 | 100% |
+| idle (`+test=idle`) | 6.32 | 0.04 | 6.28 | 14.9% (limit 15%) |
+| partial load, lanes 0 and 1 (`+test=partial`) | 29.26 | 6.75 | 22.51 | 53.4% (limit 58%) |
+
 ## Status
 
 Closed:
