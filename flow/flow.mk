@@ -11,7 +11,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/base
 STAMPS = /usr/bin/python3 flow/stamps.py
 
-.PHONY: synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare slew-compare picture picture-units report-paths check-floorplan clean-flow
+.PHONY: synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare slew-compare picture picture-units report-paths report-paths-final check-floorplan clean-flow
 
 synth:
 	$(STAMPS) restore $(WORK)
@@ -154,6 +154,13 @@ picture-units:
 # Worst paths by class on the placed design
 report-paths: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl
+
+# Worst paths by class on the final database with sign-off's extraction
+REPORT_SPEF_DIR ?= build/signoff/full/parasitics
+report-paths-final:
+	test -f $(REPORT_SPEF_DIR)/slow_1p08V_125C.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths_final \
+		REPORT_STAGE=6_final REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR))
 
 # Hold the placed design to the floorplan and scan targets
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

@@ -3,7 +3,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF_DIR)]} {
+  # Sign-off's extraction of a routed database, one SPEF per corner
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(REPORT_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(REPORT_SPEF_DIR)/fast_1p32V_m40C.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Group the endpoints and start points by the job they do
 set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]

@@ -374,6 +374,65 @@ rebuilt, levels and record not applicable (record wrote ``runs/signoff.csv``):
    pass drc: ran 862 KLayout rules; lvs: compared 156937 instances, 51946 nets and 193 ports
    SIGNOFF PASS karri_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+Worst paths by class on the v9 database (``make report-paths-final``: the
+flow's SDC with both corners loaded and sign-off's SPEF of each corner, so
+the figures can differ from sign-off's one-corner sessions; the worst
+setup, rate control's, equals sign-off's 0.077 ns). Setup at slow, hold at fast, in ns; the lane to shared unit
+paths are the merger and rate control classes, the bank reads the macro
+read class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, slow
+     - Worst setup endpoint
+     - Hold, fast
+   * - macro read
+     - 3.325
+     - ``g_lane[3].lane_inst/line_buffer.rd_data[0]$_DFF_PN0_/D``
+     - 0.879
+   * - macro write
+     - 3.923
+     - ``g_lane[1].bank_inst.memory/B_MEN``
+     - 0.306
+   * - context loop
+     - 0.640
+     - ``g_lane[1].lane_inst/contexts.g_context[6].sum[19]$_DFF_PN0_/D``
+     - 0.081
+   * - multiply
+     - 0.596
+     - ``g_lane[3].lane_inst/quantizer.partial[18]$_DFF_PN0_/D``
+     - 0.087
+   * - packer
+     - 2.056
+     - ``g_lane[0].lane_inst/packer.bank_wr_data[2]$_DFF_PN0_/D``
+     - 0.151
+   * - descriptor FIFO
+     - 0.457
+     - ``g_lane[2].lane_inst/descriptors.fill[9]$_DFF_PN0_/D``
+     - 0.075
+   * - merger
+     - 1.085
+     - ``merger_inst/next_addr_q[8]$_DFFE_PN0P_/D``
+     - 0.159
+   * - rate control
+     - 0.076
+     - ``rate_control_inst/g_lane[0].hold_q$_DFFE_PN0P_/D``
+     - 0.125
+   * - clock-gate enables
+     - 2.258
+     - ``g_lane[0].lane_inst/input_stage.data_gate.gate_cell/GATE``
+     - 0.087
+   * - input ports
+     - 3.346
+     - ``rate_control_inst/g_lane[1].last_words_q[6]$_DFFE_PN0P_/RESET_B``
+     - 0.074
+   * - output ports
+     - 3.435
+     - ``out_data[44]``
+     - 0.127
+
 .. list-table:: Before and after, slow corner unless named (whole runs)
    :header-rows: 1
 
