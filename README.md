@@ -93,8 +93,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests (pytest), the sign-off command on the RTL
 and its bench (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 through global placement, `signoff run --early` on the placed database and
-the project's floorplan and scan check. A fresh clone of commit ca21eba with an
-empty HOME took 17.5 minutes on this machine.
+the project's floorplan and scan check. `.ci/run` on a fresh clone of commit
+9606650 with an empty HOME passed in 16.8 minutes on this machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, writes the
 hand-off views into `build/views/`, runs the whole sign-off with `--record`,
