@@ -6,7 +6,7 @@ each against its noise class, codes it with a context-adaptive Rice coder and
 sends length-headed packets on one 64-bit valid/ready stream, while a rate
 loop moves the quantizer step row by row to fit the optical link. It is one
 flat block, `karri_cmp`, on IHP SG13G2, with eight two-port SRAM macros and
-about 38,200 logic cells at `CONTEXTS` = 8.
+38,166 logic cells at `CONTEXTS` = 8.
 
 ![Routed block](runs/images/karri_cmp_route.png)
 
