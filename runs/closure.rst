@@ -457,3 +457,15 @@ read class:
    * - IR drop, VSS
      - 1.57%
      - 1.64%
+
+v10: ``make signoff`` again, unchanged from start to end
+--------------------------------------------------------
+
+v10 is ``make signoff`` on a fresh clone of commit 4e9bfcc (the flow,
+constraints and RTL of e1d6799) with ``build/`` a link to a new empty folder,
+left unchanged for the whole run. It took 6,038 s. Its final database is
+byte for byte the v9 database (``6_final.odb`` SHA-256 78f4307c...), its
+whole run gave SIGNOFF PASS with 30 checks passed and the same figures (its
+``--record`` left ``runs/signoff.csv`` unchanged), and its power runs and
+own checks gave the same results (idle 14.9%, partial 53.4%, scan shift 17
+of 17, four-state reset 5 of 5, gate share 99.6%). DRC took 2,427 s there.

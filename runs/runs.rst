@@ -272,3 +272,12 @@ table explain the runs that decided something.
      - 0
      - 0; DRC and LVS pass at sign-off
      - 1,718,825 um2, 58%
+   * - v10: make signoff again from a fresh clone (closure record)
+     - 4e9bfcc (flow of e1d6799)
+     - detailed route, fill, final report; whole sign-off run, SIGNOFF PASS
+     - +0.077 at sign-off (database equal to v9's)
+     - 0
+     - +0.049 at sign-off
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - 1,718,825 um2, 58%

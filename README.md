@@ -17,7 +17,11 @@ flow) and brought to deae5cc, which changes only records and empties
 `signoff/pending`, before its whole sign-off run began. The run: 30 checks passed and 4 had
 nothing to judge (frozen, rebuilt, levels, and record, which wrote
 `runs/signoff.csv`). This is the v9 run of `runs/closure.rst`. Every figure
-below comes from it, unless its row says otherwise.
+below comes from it, unless its row says otherwise. A second `make signoff`
+(v10), on a fresh clone of commit 4e9bfcc left unchanged for the whole run,
+built a final database byte for byte equal to v9's and gave SIGNOFF PASS
+again with the same figures, `runs/signoff.csv` included, and the same own
+checks.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -100,7 +104,8 @@ the project's floorplan and scan check. `.ci/run` on a fresh clone of commit
 hand-off views into `build/views/`, runs the whole sign-off with `--record`,
 the two extra power workloads, the power table and the project's own checks,
 and fails unless the whole run gives SIGNOFF PASS. On that fresh clone
-with an empty build folder it took 98 minutes (5,874 s) on this machine
+with an empty build folder it took 98 minutes (5,874 s) on this machine,
+and 101 minutes (6,038 s) in v10
 (15 cores, with other runs beside it): the flow 44 minutes on eight threads,
 the whole sign-off run 37 minutes on eight, DRC the longest check at 2,171 s.
 `make read-views` reads the views back (`doc/integration.rst`). `make eco`
