@@ -122,7 +122,8 @@ environment under `build/`.
 ## Release
 
 Release 1.0 is commit a1e0480, tagged `v1.0` (annotated), which adds its
-record, `runs/release.rst`. It carries the signed-off v9 database: `signoff run
+record, `runs/release.rst`. It releases the signed-off v9 database, which
+`make signoff` rebuilds from it byte for byte (v10): `signoff run
 signoff/karri_cmp.toml --release` on that database gave **SIGNOFF PASS**
 (31 checks passed, the record of `runs/signoff.csv` among them; frozen,
 rebuilt and levels not applicable). `make views` builds its hand-off views
