@@ -326,3 +326,12 @@ table explain the runs that decided something.
      - 0
      - 0; DRC and LVS pass at sign-off
      - 1,719,344 um2, 58%
+   * - A: stricter antenna reading of the v11 GDS, every diode discounted (stricter antenna record)
+     - 39165ed
+     - no flow stage; KLayout on the v11 GDS
+     - --
+     - --
+     - --
+     - --
+     - 0 antenna items; worst ratio 198.9 of 200 on a net without a diode
+     - --

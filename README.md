@@ -94,6 +94,10 @@ Open: nothing in `signoff/pending`. Noticed and left as they are:
   of the flow; sign-off picks its own at each corner. A per-corner pick in
   the flow would gain at most 2.3 ps and is not possible in one session
   (`runs/port_reference.rst`).
+- A stricter antenna reading of the v11 GDS than the kit's deck gives
+  (every net with a diode left out, the rest judged without protection), run
+  once by hand and not a sign-off check, found no net over the limit of
+  200; the worst unprotected nets read 198.9 (`runs/antenna_strict.rst`).
 - Hold repair adds about 1,720 delay cells.
 - The locked limits plan 64,000 cells where the requirements plan about
   32,000; the size check passes either way.
