@@ -40,7 +40,8 @@ early: place-gp
 
 # Everything from a clean checkout: the flow to GDS, the hand-off views, the
 # whole sign-off with its record, the two extra power workloads, the power
-# table and the own checks. The routed database meets timing without an ECO,
+# table, the own checks, and the clock power, hold cell and port reference
+# reports. The routed database meets timing without an ECO,
 # so the ECO stage (make eco) is not part of it.
 FINAL = $(RESULTS)
 
@@ -53,6 +54,9 @@ signoff: final
 	done
 	$(MAKE) views-power VIEW_SOURCE=$(FINAL)
 	$(MAKE) own-checks OWN_DESIGN=$(FINAL)/6_final.odb
+	set -o pipefail; $(MAKE) clock-power CLOCK_POWER_ODB=$(FINAL)/6_final.odb | tee build/clock-power.log
+	set -o pipefail; $(MAKE) hold-cells HOLD_ODB=$(FINAL)/6_final.odb | tee build/hold-cells.log
+	set -o pipefail; $(MAKE) port-reference REFERENCE_SOURCE=$(FINAL) | tee build/port-reference.log
 	grep -q '^SIGNOFF PASS' build/signoff-full.log
 
 clean:

@@ -11,7 +11,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/base
 STAMPS = /usr/bin/python3 flow/stamps.py
 
-.PHONY: ir-grid gds-hash synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare slew-compare picture picture-units report-paths report-paths-final check-floorplan clean-flow decap-cap
+.PHONY: clock-power hold-cells port-reference ir-grid gds-hash synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare slew-compare picture picture-units report-paths report-paths-final check-floorplan clean-flow decap-cap
 
 synth:
 	$(STAMPS) restore $(WORK)
@@ -135,6 +135,50 @@ slew-compare:
 	/usr/bin/python3 -c "import csv,sys; a={r['pin']:float(r['slew_ns']) for r in csv.DictReader(open('$(SLEW_DIR)/estimate.csv'))}; \
 		b={r['pin']:float(r['slew_ns']) for r in csv.DictReader(open('$(SLEW_DIR)/extract.csv'))}; \
 		[print('%-60s %.3f %.3f %.2f' % (p, a[p], b[p], b[p]/a[p])) for p in b]"
+
+# Clock network power by kind, size and level at the typical corner, with the
+# bench's activity from a sign-off power run and extracted or estimated wires
+CLOCK_POWER_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_POWER_SPEF ?= build/signoff/full/parasitics/typ_1p20V_25C.spef
+CLOCK_POWER_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+CLOCK_POWER_LOG ?= clock_power
+clock-power:
+	test -f $(CLOCK_POWER_ODB)
+	test -f $(CLOCK_POWER_ACTIVITY)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_power.tcl RUN_LOG_NAME_STEM=$(CLOCK_POWER_LOG) CORNERS=slow \
+		CLOCK_POWER_ODB=$(abspath $(CLOCK_POWER_ODB)) CLOCK_POWER_ACTIVITY=$(abspath $(CLOCK_POWER_ACTIVITY)) \
+		CLOCK_POWER_SPEF=$(if $(CLOCK_POWER_SPEF),$(abspath $(CLOCK_POWER_SPEF))) | grep -E '^(Clock power|  |Group|Sequential|Combinational|Clock|Macro|Pad|Total|-)'
+
+# Hold delay cells of the repair by mode, path class and the corner of their
+# worst path end, with extracted or estimated wires
+HOLD_ODB ?= $(RESULTS)/6_final.odb
+HOLD_SPEF_DIR ?= build/signoff/full/parasitics
+HOLD_LOG ?= hold_cells
+hold-cells:
+	test -f $(HOLD_ODB)
+	for mode in func capture shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_cells.tcl RUN_LOG_NAME_STEM=$(HOLD_LOG)_$$mode HOLD_MODE=$$mode \
+			HOLD_ODB=$(abspath $(HOLD_ODB)) \
+			HOLD_SPEF_SLOW=$(if $(HOLD_SPEF_DIR),$(abspath $(HOLD_SPEF_DIR))/slow_1p08V_125C.spef) \
+			HOLD_SPEF_FAST=$(if $(HOLD_SPEF_DIR),$(abspath $(HOLD_SPEF_DIR))/fast_1p32V_m40C.spef) \
+			| grep '^Hold cells' || exit 1; \
+	done
+
+# Deviation of the flow's port budget reference register from the registers'
+# mean arrival on the final database, one corner a session as sign-off reads it
+REFERENCE_SOURCE ?= $(RESULTS)
+REFERENCE_SPEF_DIR ?= build/signoff/full/parasitics
+REFERENCE_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+port-reference:
+	test -f $(REFERENCE_SOURCE)/6_final.odb
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_reference.tcl RUN_LOG_NAME_STEM=port_reference_$$corner CORNERS=slow \
+			REFERENCE_ODB=$(abspath $(REFERENCE_SOURCE))/6_final.odb REFERENCE_SDC=$(abspath $(REFERENCE_SOURCE))/6_final.sdc \
+			REFERENCE_SPEF=$(abspath $(REFERENCE_SPEF_DIR))/$$corner.spef \
+			REFERENCE_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib \
+			REFERENCE_MACRO_LIBS="$(foreach m,$(REFERENCE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_$${corner/m40C/m55C}.lib)" \
+			| grep '^Port reference' || exit 1; \
+	done
 
 # Static drop of each rail on a placed database, from OpenROAD's own solver
 IR_ODB ?= $(RESULTS)/3_place.odb
