@@ -6,8 +6,11 @@ only the requirements and the plan, and had no part in writing it. Each worked
 concrete cases through the plan step by step, recomputed its budgets, and
 reported only faults that a failing case could show. Ten faults were shown,
 and a second reading of the plan, done the same way, added four more (11 to
-14). Each fix is now in the Karri-CMP specification, under the section named
-in the table, and each has a testbench run or a sign-off run that covers it.
+14). The clock plan of release 1.2, which replaced the clock tree, was
+reviewed the same way by one reader who had only the requirements and that
+plan, and it showed six more (15 to 20). Each fix is now in the Karri-CMP
+specification or in its floorplan and clock plan, under the section named in
+the table, and each has a testbench run or a sign-off run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +192,78 @@ in the table, and each has a testbench run or a sign-off run that covers it.
        zeros in a row, more than any frame holds.
      - ``+test=damaged`` (frames cut short at every slot, flipped bits, a
        release in mid-frame)
+
+   * - 15
+     - Clock plan of release 1.2. The balance step counted 0.15 ns for each
+       ``sg13g2_buf_1`` of a delay chain, but a link that drives the next
+       one gives 0.09 to 0.11 ns at the slow corner. A pixel input branch at
+       1.3 ns, 1.875 ns before a 3.1 ns target, gets 12 links and lands at
+       2.51 to 2.65 ns, up to 0.59 ns before the mean, outside the 0.5 ns
+       port bar.
+     - high
+     - *Clock plan* (floorplan and clock plan). The step counts 0.16 ns a
+       link, so that a chain falls short of the target rather than past it
+       once legalized and routed, and runs up to four passes, each timed
+       again. A first fix that counted 0.10 ns put lane 3's pixel input
+       registers 0.68 ns after the mean at global route, and one at 0.14 ns
+       0.77 ns after it, because the links gave 0.13 ns each on the global
+       routes.
+     - The flow's balance and latency report after the tree; sign-off's
+       port skew at both corners in the release 1.2 whole run
+   * - 16
+     - A reach copy (a buffer copied among sinks more than 200 um away)
+       adds a load to the net above it and nothing checks that net again,
+       so a clock gate that already drives 8 loads would drive 9, over the
+       kit's fanout limit. (The grouping itself holds every group to 8.)
+     - medium
+     - *Clock plan.* Every gate with more than four loads drives them
+       through a buffer beside it, and buffers over 8 loads are split after
+       the copies.
+     - Sign-off's fanout limit on clock nets, release 1.2 whole run
+   * - 17
+     - ``sg13g2_slgcp_1`` is the only clock gate and has an X1 output. Eight
+       buffer inputs alone (37 fF) give it a 0.246 ns edge at the slow
+       corner and 0.171 ns at typical, over the 0.23 ns clock limit of the
+       constraints and the 150 ps clock-pin bar. The plan buffered a gate
+       only for distance (loads over 60 um away).
+     - medium
+     - *Clock plan.* A gate with more than four loads, or with loads over
+       60 um away, drives them through a buffer beside it, and that buffer
+       is sized with the tree.
+     - Sign-off's transition limits and clock-pin slew, release 1.2 whole
+       run
+   * - 18
+     - The SRAM lead is a plain difference of arrivals. The bank clock
+       trunk shares no cell with the registers, so OCV applies to its whole
+       latency, and a bank at exactly 0.9 ns fails ``DIN`` hold by 0.12 ns at
+       the slow corner. The read path needs some lead too: at none, 0.46 ns
+       is left after the 6.63 ns clock-to-output.
+     - medium
+     - *Memories* (specification) and *Clock plan.* Hold at every macro
+       input is timed with OCV at both corners and repaired with delay
+       cells where it falls short, and the read paths are timed for setup.
+       The lead is reported, and the delay cells on macro inputs are
+       counted by ``make hold-cells``.
+     - Sign-off setup and hold at both corners and ``make hold-cells``,
+       release 1.2 whole run
+   * - 19
+     - The clock limit of 0.23 ns at slow stands for 150 ps at typical only
+       where the cell sets the edge, and leaves 1 ps. Where the wire sets
+       it, as on the long SRAM branches, the edge does not shrink at
+       typical.
+     - low
+     - None in the plan. The tree is sized to 0.15 ns at slow, and sign-off
+       reads the clock-pin slew at typical itself.
+     - Sign-off's clock slew, release 1.2 whole run
+   * - 20
+     - The scan-out buffer is placed beside the chain's last flop at
+       stitching, and the scan end step can later end the chain on another
+       flop up to 800 um away, so the buffer no longer sits beside it.
+     - low
+     - None. The buffer is ``sg13g2_buf_8``, which drives 800 um within the
+       transition limit, and the chain end stays within 800 um of its pin.
+     - Sign-off's transition and capacitance limits on the scan-out nets,
+       release 1.2 whole run
 
 One finding was noted that is not a fault. Partial-load power is about half
 of full load plus half of the idle fraction, so idle power is aimed at 10% of

@@ -357,86 +357,94 @@ is also the centre line of the bank block, so that the tree's trunk runs down
 the middle of the block to the channel. ``ring_clk`` enters on the west edge
 beside the ring node and drives only the west column.
 
-The tree is built in three steps around the flow's clock tree step. Before
-it, ``flow/clock_tree.tcl`` places every clock gate at the centre of the
-cells it clocks, group gates first and unit gates after them, and takes the
-sixteen SRAM clock pins off their nets. The tree builder then works on the
-registers and gates alone, with clusters of at most 8 sinks, because the
-kit's fanout limit of 8 binds clock nets too, and with no non-default rule on
-the clock nets. A widened clock net that crosses a macro can use only
-TopMetal1 there, and it took so much of it that global routing sent data
-nets far around the macros. After the tree, ``flow/sram_clock.tcl`` moves
-the tree's root buffers beside the ``clk`` pin and hangs the SRAM clock pins
-on short branches of their own:
+The core clock's tree is the project's own (``flow/clock_build.tcl``, run
+before the flow's clock tree step), because the flow's tree builder spent
+more power on the tree than the registers and logic drew together. In
+release 1.1 the clock network took 22.68 mW of the 42.24 mW of standard-cell
+power at full load. It held 2,965 buffers for 6,931 registers, sg13g2_buf_8
+at the least, up to 35 buffers deep, with delay chains that balanced the
+registers behind one clock gate against those behind three
+(``runs/clock_power.rst``).
+
+The tree follows the clock gates. Every register group sits behind a group
+gate, the group gates of a lane or shared unit behind its unit gate, and the
+unit gates and the few free registers on ``clk`` itself. The builder works
+from the deepest gates up. On each gate's output net it groups the registers
+into leaves of at most 8, the kit's fanout limit, each at most 150 um across,
+and gives each leaf a buffer at its centre. It groups those buffers again,
+with a span 2.5 times wider at each level, until at most four register
+branches are left, and then groups the register branches with the gates
+below until the gate drives at most 8 loads. The gate is then placed at the
+centre of what it drives. On the ``clk`` net the span starts at 500 um,
+because the unit gates lie across the whole block, and a trunk of buffers runs
+from the ``clk`` pin to the centre of the top loads, one buffer at least every
+400 um. The registers never share a leaf with a gate, so every register
+branch can be delayed as a whole. ``ring_clk`` drives 78 registers through
+three gates on the west edge, and its four nets are left to the flow's tree
+builder.
+
+Three steps from the earlier tree then bound the nets (``flow/clock_fanout.tcl``).
+A group of sinks more than 200 um from its buffer gets a copy of the buffer
+among them. A gate with more than four loads, or with loads more than 60 um
+away, drives them through a buffer beside it, because ``sg13g2_slgcp_1`` is
+the kit's only clock gate and its X1 output gives a 0.25 ns edge at the slow
+corner into eight buffer inputs. A buffer left with more than 8 loads is
+split in two.
+
+Every tree buffer starts as ``sg13g2_buf_2`` and grows to ``sg13g2_buf_4``,
+``sg13g2_buf_8`` or ``sg13g2_buf_16`` only where its loads see more than
+0.15 ns of slew at the slow corner (``flow/clock_sizing.tcl``). The
+constraints hold clock nets to 0.23 ns at the slow corner, which is sign-off's
+clock-pin bar of 150 ps at the typical corner.
+
+The registers behind fewer gates arrive earlier than those behind more, by
+about one gate and its buffer for each level. Paths between the two kinds
+would lose that difference in setup or need it padded in hold. The flow
+therefore delays the early register branches once the tree is sized
+(``flow/clock_balance.tcl``). The target is the arrival at the slow corner
+below which 90% of the core registers lie. A register branch is a buffer or
+gate that leads to registers only. Each branch whose latest register arrives
+more than 0.15 ns before the target gets a chain of ``sg13g2_buf_1`` ahead of
+it, as high in the tree as its latest register allows, and the rest lower
+down. A link gives 0.11 to 0.12 ns at the slow corner on the placement
+estimate, and about 14% more once legalized and routed, so the step counts
+0.16 ns a link, which falls short of the target rather than past it. It is
+timed again after each pass and runs up to four passes. A branch that holds
+a functional port register aims 0.25 ns below the target, nearer the mean
+arrival that sign-off holds port registers to. A chain on a gated branch sits
+behind the gate's output, so that it stops while the gate is closed. A chain
+of small buffers ahead of a branch switches far less than the level buffers of
+a balanced tree. Registers later than the target are not moved.
+
+The SRAM clock pins are taken off their nets before the tree is built and
+hung on branches of their own after it (``flow/sram_clock.tcl``):
 
 * The bank clock pins hang on a trunk of buffers that runs from the ``clk``
   pin straight down the bank block's centre line to the channel, with one
-  buffer for each column of two banks. The branch is five buffers deep,
-  while the registers sit behind two levels of clock gates and their trees.
+  buffer for each column of two banks.
 * Each line buffer's two clock pins hang on one buffer beside its lane's
-  unit gate, ahead of the lane's own tree and group gates.
+  unit gate, ahead of the lane's own tree and group gates. The builder leaves
+  room for that buffer on the unit gate's net.
 
-The tree builder is given ``sg13g2_buf_4`` and ``sg13g2_buf_8`` for its
-branches and ``sg13g2_buf_16`` for its roots, but it still puts the largest
-buffer on its level buffers and on the delay chains that balance the ungated
-registers against the gated ones. ``flow/clock_sizing.tcl`` therefore sets
-every tree buffer to ``sg13g2_buf_8`` and grows to ``sg13g2_buf_16`` only
-those whose loads see more than 0.15 ns of slew at the slow corner, so the
-tree's power follows its load.
+The specification asks for a lead of at least 0.9 ns at the slow corner at
+the macro clock pins, or a delay cell on each macro input where the tree
+cannot hold it. The new tree is shorter, so the lead is smaller, and the flow
+takes the second way where it falls short. Hold at every macro input is timed
+at both corners and repaired like any other path, so a delay cell lands on a
+macro input only where its own hold needs one. ``report_sram_clock_lead``
+(``flow/clock_lead.tcl``) measures each macro's lead against the earliest
+register that launches into it or captures from it, and ``make hold-cells``
+counts the delay cells on macro inputs.
 
-Two steps then bound the clock nets (``flow/clock_fanout.tcl``). The kit's
-only clock gate, ``sg13g2_slgcp_1``, is weak, and the tree builder puts the
-root of a gated subtree at the centre of its sinks, so a lane's unit gate
-drove a 550 um net with a 1.3 ns edge. Every gate whose loads lie more than
-60 um away therefore gets a ``sg13g2_buf_8`` beside it that drives them. The
-builder also drives scattered sinks, such as the ungated flops beside each
-bank and the merger's gates, from one branch buffer across half the block.
-Each group of sinks more than 200 um from its buffer gets a copy of that
-buffer placed among them, on the same level, so the branch keeps its delay.
-
-The flow then reads the constraints again with ``clock_tree_built`` set
-(``flow/post_cts.tcl``) and repairs setup and hold against the propagated
-clocks. The SRAMs are no sinks of the tree, so the mean arrival that the port
-budgets count from is the registers' own.
-
-Sign-off holds every port register within 0.5 ns of that mean. The tree
-builder balances the ungated registers and the pixel input registers, which
-sit behind one clock gate, against the registers behind two or three gates
-and the SRAM lead, through delay chains of up to 30 buffers, and the far
-leaves of the ungated subtree arrived up to 0.9 ns after the mean (v6: the
-lanes' ``unit_enable`` registers, 0.887 ns). Before timing repair,
-``flow/port_clock.tcl`` finds the registers that a pixel port reaches through
-up to four cells, and hangs each subtree with a register later than the mean
-by more than 0.1 ns on an earlier tap of its own delay chain. In the v9 run
-(commit e1d6799) it moved the four lanes' pixel data subtrees by 0.20 to
-0.53 ns and the ungated registers' subtree by 0.72 ns, and sign-off read the
-worst port register 0.29 ns after the mean at slow (``runs/closure.rst``).
-
-The SRAM clock pins are driven ahead of the registers around them by at least
-0.9 ns at the slow corner, as the specification's memory section derives.
-``report_sram_clock_lead`` (``flow/clock_lead.tcl``) measures the lead of
-each macro against the earliest register that launches into it or captures
-from it, and the flow prints it after the tree and after routing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Macros
-     - Least lead, slow corner
-     - Least lead, fast corner
-   * - Banks
-     - 2.18 ns
-     - 0.90 ns
-   * - Line buffers
-     - 1.27 ns
-     - 0.53 ns
-
-These figures are from the final report of the signed-off v11 flow run
-(commit e8f0ab6), after routing and extraction. The v9 run of release 1.0
-read 2.15 and 0.91 ns for the banks and 1.28 and 0.54 ns for the line
-buffers, and the v6 run read 1.238 ns and
-0.518 ns at the least after routing. The delay cells of the fallback are
-therefore not needed.
+After the tree the flow reads the constraints again with ``clock_tree_built``
+set (``flow/post_cts.tcl``), so that the port budgets count from the
+registers' mean arrival, and repairs setup and hold against the propagated
+clocks. It reads them once more after global routing, before the repair
+there, so that the reference register is picked on the routed estimate. The
+SRAMs are no sinks of the tree, so the mean arrival is the registers' own.
+Sign-off holds every port register within 0.5 ns of it. The pixel input
+registers sit behind one gate beside the pins and arrive early, and the
+balance step brings them up to the target with the other early branches.
 
 Scan chains
 -----------
@@ -446,9 +454,12 @@ Every flop is replaced by its scan twin before the power grid is built
 global placement (``flow/scan_stitch.tcl``). The core domain's flops are cut
 into fifteen horizontal bands of equal count. The scan pins run up the west
 edge from chain 15 to chain 0, so chain 14 takes the southern band and chain
-0 the northern one. Each chain runs east along the lower half of its band and
-back west along the upper half, so that it starts and ends near its pins. The
-ring domain's flops form chain 15. Every scan port gets a ``sg13g2_buf_4`` of
+0 the northern one. Within a band the flops are taken one clock net at a
+time, so that most hops join two flops under the same gate and often the
+same leaf, and need no hold delay. The nets whose flops lie mostly in the
+band's lower half are taken east, and the others back west, so that each
+chain starts and ends near its pins. The
+ring domain's flops form chain 15. Every scan port gets a ``sg13g2_buf_8`` of
 its own at stitching, beside the port for an input and beside the last flop
 for an output.
 

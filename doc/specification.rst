@@ -822,11 +822,12 @@ straight into a register beside the macro. The BIST inputs are tied off and
 
 At the slow corner the macros' clock to output is 5.1 ns (256x16) and 6.6 ns
 (512x32) against the 8.333 ns period, and their input hold is up to 1.03 ns.
-The clock tree therefore drives each macro's clock pins ahead of the registers
-around it by at least 0.9 ns at the slow corner, which covers the data hold
-with a register clock-to-output of about 0.35 ns and leaves the read path its
-margin. Where the tree cannot hold that lead, one delay cell is placed on each
-macro input.
+A macro clock pin driven ahead of the registers around it by at least 0.9 ns
+at the slow corner covers the data hold with a register clock-to-output of
+about 0.35 ns and gives the read path more margin. Where the clock tree does
+not hold that lead, a delay cell is placed on each macro input whose hold
+needs one. The macros' clock pins hang on short branches of their own, and
+the flow repairs hold at every macro input at both corners.
 
 Each macro has its own grid of Metal5 straps at a pitch of 40 um or less,
 laid out relative to the macro, joining its Metal4 ``VDD!``, ``VDDARRAY!`` and

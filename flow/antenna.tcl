@@ -1,12 +1,19 @@
-# Karri-CMP after global routing: slew of the hold cells, then antennas
+# Karri-CMP after global routing: repair, then antennas
 
-# Hold repair runs after the stage's repair_design, and its delay cells drive
-# whatever net they were put on: in v7 and v8 the worst global route slew
-# (0.91 and 0.94 ns against 0.8) was at a hold cell's output on a long net.
-# Repair slew and capacitance once more on the global routes, so that the
-# cells that timing repair added get buffered too, with the flow's margins.
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the global routes. The reference register
+# picked after the tree had drifted up to 103 ps from that mean by sign-off.
+set ::clock_tree_built 1
+source $::env(KARRI_SDC)
+estimate_parasitics -global_routing
+
+# Repair slew and capacitance on the global routes with the flow's margins,
+# so that the delay cells of the hold repair after the tree get buffered too.
+# In v7 and v8 the worst global route slew (0.91 and 0.94 ns against 0.8)
+# was at such a cell's output on a long net.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup again with 0.3 ns of margin. The decap cells' Metal1 supply
@@ -19,11 +26,22 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_slew.rpt
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair with a margin, so that the detailed router's longer wires stay inside the rule
-repair_antennas -iterations 5 -ratio_margin 20
+# Repair to 65% of the limit. With 80%, the kit's deck read the worst net
+# without a diode at 198.9 of 200 in the release 1.1 layout, once the
+# drivers that only a higher metal joins were not counted as protection.
+repair_antennas -iterations 5 -ratio_margin 35
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Write the guides again to cover the diodes' connections
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# Report the clock as the repair left it
+source $::env(PROJECT_DIR)/flow/clock_lead.tcl
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+report_sram_clock_lead
+report_register_latency slow
+report_register_latency fast
+report_worst_slack -max
+report_worst_slack -min

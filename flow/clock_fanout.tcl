@@ -157,11 +157,12 @@ proc split_long_clock_nets {reach_um} {
 }
 
 # Put a buffer beside each clock gate whose loads lie farther than reach
-# from it. The kit's only clock gate cell, sg13g2_slgcp_1, is weak, and the
-# tree builder puts the root of a gated subtree at the centre of its sinks,
-# so a lane's unit gate drove a 550 um net with a 1.3 ns edge. The SRAM
-# clock buffers beside the gate stay on it, so that their lead is kept.
-proc buffer_gate_outputs {reach_um} {
+# from it, or that drives more than the given number of loads. The kit's
+# only clock gate cell, sg13g2_slgcp_1, is weak: a lane's unit gate drove a
+# 550 um net with a 1.3 ns edge, and eight buffer inputs alone (37 fF) give
+# it a 0.25 ns edge at the slow corner, over the 0.23 ns clock limit. The
+# SRAM clock buffers beside the gate stay on it, so that their lead is kept.
+proc buffer_gate_outputs {reach_um {most_loads 8}} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -183,7 +184,7 @@ proc buffer_gate_outputs {reach_um} {
       }
       lappend loads $iterm
     }
-    if {!$far} continue
+    if {!$far && [llength $loads] <= $most_loads} continue
     set name "[$gate getName]_driver"
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $gate_x $gate_y
@@ -200,5 +201,5 @@ proc buffer_gate_outputs {reach_um} {
     }
     incr added
   }
-  puts "Clock gates: $added gates with loads more than $reach_um um away get a buffer beside them"
+  puts "Clock gates: $added gates with loads more than $reach_um um away or more than $most_loads loads get a buffer beside them"
 }

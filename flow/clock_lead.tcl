@@ -84,3 +84,25 @@ proc report_sram_clock_lead {} {
     puts [format "SRAM clock lead: least at %s %.3f ns" $corner $lead]
   }
 }
+
+# Report the registers' clock latency at one corner: least, median, most.
+# The registers of one clock port are counted (clock_port_of, in
+# flow/clock_balance.tcl).
+proc report_register_latency {corner {clock_port clk}} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_sdf* [get_property $cell ref_name]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[clock_port_of [$iterm getNet]] ne $clock_port} continue
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  puts [format "Register latency: %s %s %d registers least %.3f median %.3f most %.3f ns" $clock_port $corner $count \
+    [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
+}

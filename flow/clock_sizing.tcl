@@ -1,10 +1,8 @@
 # Karri-CMP clock buffer sizes
 
-# The tree builder puts sg13g2_buf_16 on most branches and on its delay
-# chains, although a leaf drives four to eight flops. Take every tree buffer
-# down to sg13g2_buf_4 and grow only those whose loads then see more than the
-# target slew, so that the tree's power follows its load. The branch delays
-# change together, and the hold repair that follows absorbs the difference.
+# Start every tree buffer at the smallest size and grow only those whose
+# loads then see more than the target slew, one size at a time, so that the
+# tree's power follows its load.
 proc size_clock_buffers {target_ns} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -13,7 +11,7 @@ proc size_clock_buffers {target_ns} {
   # Collect the tree's buffers
   set buffers {}
   foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^(clkbuf|delaybuf)_|_driver$} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend buffers $inst
     }
   }

@@ -3,29 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the gates, deepest first, so that a unit gate follows its group gates
-proc gate_depth {inst} {
-  set depth 0
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} break
-    incr depth
-    set net [[[$driver getInst] findITerm CLK] getNet]
-  }
-  return $depth
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend gates [list [gate_depth $inst] $inst]
-  }
-}
-set gates [lsort -integer -decreasing -index 0 $gates]
-
-# Take the SRAM clock pins off the tree. The tree builder would balance them
-# with the registers; they are hung on an early branch once the tree is built.
+# Take the SRAM clock pins off the tree. They are hung on their own branches
+# once the tree is built.
 set ::karri_sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -37,30 +16,22 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $::karri_sram_clock_pins] SRAM clock pins taken off the tree"
 
-# Place each gate at the centre of the cells it clocks
-set moved 0
-foreach entry $gates {
-  set gate [lindex $entry 1]
-  set output [$gate findITerm GCLK]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {$iterm eq $output} continue
-    set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
+# Build the core clock's tree, and leave the ring clock's to the tree builder
+source $::env(PROJECT_DIR)/flow/clock_build.tcl
+set ring_nets {}
+set nets [list [[$block findBTerm ring_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend ring_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
   }
-  if {$count == 0} continue
-  set box [$gate getBBox]
-  set x [expr {round($sum_x / $count - [$box getDX] / 2.0)}]
-  set y [expr {round($sum_y / $count - [$box getDY] / 2.0)}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  incr moved
 }
-puts "Clock tree: $moved clock gates placed at the centre of their registers"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $ring_nets]]
+puts "Clock tree: the tree builder gets the ring clock's nets: $ring_nets"
 
-# Legalize the moved gates before the tree is built around them
+# Legalize the new buffers and the moved gates
 detailed_placement

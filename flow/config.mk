@@ -59,28 +59,36 @@ export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 30
 
-# Clock tree: IHP's fanout limit of 8 binds the leaves, and repair runs after the SDC is read again.
-# CTS_ARGS replaces the stock flags, so the cluster size and buffer distance are repeated there.
-# The tree gets no non-default rule: a widened clock net that crosses a macro on TopMetal1 took
-# 300 times a gcell's capacity there, and global routing then pushed data nets 1.5 mm around it.
+# Clock tree: flow/clock_tree.tcl builds the core clock's tree before the stock step
+# (flow/clock_build.tcl) and hands the stock builder the ring clock's nets alone, through
+# -clk_nets. CTS_ARGS replaces the stock flags, so the cluster size and buffer distance are
+# repeated there. IHP's fanout limit of 8 binds the leaves. The tree gets no non-default
+# rule: a widened clock net that crosses a macro on TopMetal1 took 300 times a gcell's
+# capacity there, and global routing then pushed data nets 1.5 mm around it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-# The leaves and branches get sg13g2_buf_4 and sg13g2_buf_8, the roots sg13g2_buf_16; flow/clock_sizing.tcl
-# then sets the delay chains and level buffers, which the builder makes sg13g2_buf_16 whatever the list.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none \
   -buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# Tree buffers start at the smallest size and grow to their loads (flow/clock_sizing.tcl)
+export CLOCK_BUFFER_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Register branches that arrive early are delayed up to the arrival below which
+# this share of the core registers lie (flow/clock_balance.tcl)
+export CLOCK_BALANCE_SHARE = 0.9
 # Margins from the correlation of the global routes' estimate with sign-off's
 # extraction (runs/rc_correlation.rst): with the fitted layer values, 95% of
 # the worst 160 paths read at most 0.15 ns better in the estimate
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.15
 
-# Global route: the layer adjustments are read again, then antennas are repaired with a margin
+# Global route: the layer adjustments are read again. The stock repair after
+# global routing is skipped, because flow/antenna.tcl first reads the
+# constraints again and then repairs slew, setup and hold, then antennas.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna.tcl
 

@@ -46,11 +46,6 @@ split_clock_buffers 8
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 grow_clock_buffers 0.18
 
-# Bring the registers behind the pixel ports to within 0.1 ns of the
-# registers' mean clock arrival
-source $::env(PROJECT_DIR)/flow/port_clock.tcl
-advance_input_registers clk 0.1
-
 # Give every scan port a sg13g2_buf_8 of its own, which drives a chain end
 # up to 800 um away within the transition limit
 buffer_scan_ports sg13g2_buf_8

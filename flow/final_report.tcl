@@ -3,6 +3,7 @@
 # Read each corner's own parasitics: the stock report reads one SPEF for both
 source $::env(PROJECT_DIR)/flow/extract.tcl
 source $::env(PROJECT_DIR)/flow/clock_lead.tcl
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 extract_corner slow $::env(RESULTS_DIR)/6_final_slow.spef
 extract_corner fast $::env(RESULTS_DIR)/6_final_fast.spef
 
@@ -23,3 +24,5 @@ foreach corner {slow fast} {
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_sram_clock_lead
+report_register_latency slow
+report_register_latency fast

@@ -6,11 +6,12 @@ source $::env(PROJECT_DIR)/flow/clock_lead.tcl
 
 # Bound the leaf nets: a far group of a branch buffer's sinks gets its own
 # copy of the buffer, so that no sink lies more than 200 um from its driver.
-# Then drive each clock gate's far loads through a buffer beside the gate, and
-# split the buffers that drive more than the kit's fanout limit of 8.
+# Then drive the loads of each clock gate with far loads or more than four
+# through a buffer beside the gate, and split the buffers that drive more
+# than the kit's fanout limit of 8.
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 split_long_clock_nets 200
-buffer_gate_outputs 60
+buffer_gate_outputs 60 4
 split_clock_buffers 8
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
@@ -24,18 +25,26 @@ report_worst_slack -min
 # Size the tree's buffers to their loads: 150 ps at the slow corner leaves
 # room under sign-off's 150 ps at typical once the nets are routed
 source $::env(PROJECT_DIR)/flow/clock_sizing.tcl
-set ::clock_buffer_sizes {sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_buffer_sizes $::env(CLOCK_BUFFER_SIZES)
 size_clock_buffers 0.15
 report_sram_clock_lead
 report_worst_slack -max
 report_worst_slack -min
+report_register_latency slow
 
-# Bring the pixel input registers' clock to within 0.1 ns of the registers'
-# mean arrival, then end each scan chain on a flop whose clock arrives near it
-source $::env(PROJECT_DIR)/flow/port_clock.tcl
-advance_input_registers clk 0.1
-estimate_parasitics -placement
+# Delay the register branches that arrive well before most registers
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 source $::env(PROJECT_DIR)/flow/scan_ends.tcl
+delay_early_registers clk slow $::env(CLOCK_BALANCE_SHARE) 0.15 0.16 sg13g2_buf_1 4 0.25
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(KARRI_SDC)
+estimate_parasitics -placement
+report_register_latency slow
+report_worst_slack -max
+report_worst_slack -min
+
+# End each scan chain on a flop whose clock arrives near the mean
 place_scan_ends 0.15 800
 estimate_parasitics -placement
 
@@ -46,3 +55,5 @@ estimate_parasitics -placement
 report_sram_clock_lead
 report_worst_slack -max
 report_worst_slack -min
+report_register_latency slow
+report_register_latency fast

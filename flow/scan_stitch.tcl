@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   lassign [clock_source [$inst findITerm CLK]] port gates
   set location [$inst getLocation]
-  set entry [list $inst [lindex $location 0] [lindex $location 1] $gates]
+  set entry [list $inst [lindex $location 0] [lindex $location 1] $gates [[[$inst findITerm CLK] getNet] getName]]
   switch -- $port {
     clk { lappend core_flops $entry }
     ring_clk { lappend ring_flops $entry }
@@ -89,13 +89,42 @@ dict for {gates count} $histogram {
 }
 puts "Scan chains: chain ends behind $::port_depth clock gates, as $most of [llength $port_depths] port registers"
 
-# Order one band of flops east along its lower half and back west along its upper half
+# Order one band of flops by clock net, so that most hops join two flops on
+# the same branch of the tree and need no hold delay. Each net's flops run
+# east along the band's lower half or back west along its upper half, by
+# where their centre lies.
 proc band_order {flops} {
-  set flops [lsort -integer -index 2 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set lower [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
-  return [concat $lower $upper]
+  set groups [dict create]
+  set ys {}
+  foreach entry $flops {
+    dict lappend groups [lindex $entry 4] $entry
+    lappend ys [lindex $entry 2]
+  }
+  set middle [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set lower {}
+  set upper {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    if {$sum_y / [llength $members] < $middle} {
+      lappend lower [list $centre_x [lsort -integer -index 1 $members]]
+    } else {
+      lappend upper [list $centre_x [lsort -integer -decreasing -index 1 $members]]
+    }
+  }
+  set order {}
+  foreach group [lsort -integer -index 0 $lower] {
+    lappend order {*}[lindex $group 1]
+  }
+  foreach group [lsort -integer -decreasing -index 0 $upper] {
+    lappend order {*}[lindex $group 1]
+  }
+  return $order
 }
 
 # Cut the core domain into fifteen bands of equal count from south to north.

@@ -4,6 +4,12 @@ Releases
 Release 1.0
 -----------
 
+Release 1.0 is commit a1e0480, tagged ``v1.0``, and is the first signed-off
+block.
+
+Sign-off and release run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 Release 1.0 is the v9 routed database of ``runs/closure.rst``: ``make
 signoff`` on a fresh clone of main with an empty build folder (RTL,
 constraints and flow of commit e1d6799; records of deae5cc). Its whole
@@ -58,6 +64,9 @@ tolerance of ``runs/signoff.csv``), and 3 not applicable. The tool's lines:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS karri_cmp: 31 passed; not applicable: frozen, rebuilt, levels
 
+Released database
+~~~~~~~~~~~~~~~~~
+
 The run's report names its inputs by SHA-256; the released database is:
 
 .. list-table::
@@ -87,8 +96,50 @@ without supplies, slow and fast SPEF, one SDC per mode, the pin table and
 the power table); ``make read-views`` read them back, as
 ``doc/integration.rst`` gives. The views are built, not committed.
 
+Run times
+~~~~~~~~~
+
+The time of ``make signoff`` moves with the machine's load and with the
+layout. On release 1.0's layout it took these times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Conditions
+   * - v9
+     - 98 minutes (5,874 s)
+     - with other runs beside it
+   * - v10
+     - 101 minutes (6,038 s)
+     - with other runs beside it
+   * - third run, on a fresh clone of 19f163d, made as a release check
+     - 9,800 s, of which DRC alone took 3,734 s
+     - on a machine with other runs beside it
+
+Power
+~~~~~
+
+Release 1.0 averaged idle over the whole idle run, which ended with four
+rows at full rate on every lane and the drain of the stream, and gave 14.9%
+(6.283 of 42.180 mW). On the release 1.0 database the idle spell alone gives
+7.0% (2.944 mW, ``runs/power_workloads.rst``).
+
+Later check
+~~~~~~~~~~~
+
+``.ci/run`` on a fresh clone of commit a1e0480 passed again during the work
+on 1.1 (13.7 minutes).
+
 Release 1.1
 -----------
+
+Release 1.1 is commit cc31f36, tagged ``v1.1`` (annotated), which adds its
+record.
+
+Sign-off and release run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 is the v11 routed database of ``runs/power_grid.rst``: ``make
 signoff`` on a fresh clone of commit e8f0ab6 with ``build/`` a link to an
@@ -146,6 +197,9 @@ run now prints its power window), and 3 not applicable. The tool's lines:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS karri_cmp: 31 passed; not applicable: frozen, rebuilt, levels
 
+Released database
+~~~~~~~~~~~~~~~~~
+
 The released database:
 
 .. list-table::
@@ -168,12 +222,76 @@ with ``runs/signoff.csv`` of this run (setup 0.048376 ns, hold 0.021128 ns,
 56.8368 mW in the workload run, 40,602 synthesized cells, the outline and
 the frame period) and agrees with it.
 
-What changed from 1.0 to 1.1: the SRAM grid's halo, which had taken the via
-stacks of the first row above the line buffers (``VSS`` drop 1.64% to
-0.16%, ``VDD`` 0.21% to 0.22%); 70,484 decap cells (2.34 nF) before detailed
-routing, and a setup repair after global routing that allows for their
-capacitance (setup +0.077 to +0.048 ns, hold +0.049 to +0.021 ns); the power
-workloads defined in the specification, with idle averaged over the idle
-spell alone (14.9% to 7.1%); the four-state reset check, which now judges
-``out_data``; and the layout picture. The RTL, the outline, the pins and the
-function are those of 1.0.
+Run time
+~~~~~~~~
+
+On release 1.1's layout (v11, 15 cores, with other runs beside it) ``make
+signoff`` took 126 minutes (7,580 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the v11 run
+     - Threads
+     - Time
+   * - the flow
+     - eight
+     - 74 minutes
+   * - detailed routing with the decap cells, within the flow
+     -
+     - 44 minutes
+   * - the whole sign-off run
+     - eight
+     - 37 minutes
+   * - DRC, the longest check
+     -
+     - 2,202 s
+
+Power
+~~~~~
+
+Power is given at the typical corner, from one ``signoff run --only power``
+of each workload in ``make signoff`` on the v11 database. Each workload is
+averaged over the window that the specification's section Power workloads
+defines. The SRAMs' share rests on their typical model, so the totals are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW, estimate)
+     - Macros (mW, estimate)
+     - Standard cells (mW)
+     - Share of full load
+   * - full load (``+test=workload``), whole run
+     - 56.84
+     - 14.60
+     - 42.238
+     - 100%
+   * - idle (``+test=idle``), the 16,000-cycle idle spell
+     - 2.98
+     - 0.00
+     - 2.983
+     - 7.1% (limit 15%)
+   * - partial load, lanes 0 and 1 (``+test=partial``), whole run
+     - 29.30
+     - 6.75
+     - 22.551
+     - 53.4% (limit 58%)
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAM grid's halo had taken the via stacks of the first row above the
+  line buffers and now gives them back (``VSS`` drop 1.64% to 0.16%,
+  ``VDD`` 0.21% to 0.22%).
+* 70,484 decap cells (2.34 nF) are placed before detailed routing, and a
+  setup repair after global routing allows for their capacitance (setup
+  +0.077 to +0.048 ns, hold +0.049 to +0.021 ns).
+* The power workloads are defined in the specification, and idle is
+  averaged over the idle spell alone (14.9% to 7.1%).
+* The four-state reset check now judges ``out_data``.
+* The layout picture is redrawn.
+
+The RTL, the outline, the pins and the function are those of 1.0.

@@ -335,3 +335,93 @@ table explain the runs that decided something.
      - --
      - 0 antenna items; worst ratio 198.9 of 200 on a net without a diode
      - --
+   * - Clock trial 1: stock builder, no insertion delay, sg13g2_buf_2 floor (clock power record)
+     - f95b579 and uncommitted trial scripts
+     - global route
+     - -0.00
+     - 0
+     - +0.05
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 2: own tree, leaves of 60 um, no balancing (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.21
+     - 0
+     - +0.07
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 3: leaves of 150 um, each early leaf delayed (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.31
+     - 0
+     - +0.10
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 4: register branches delayed from the root down (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.31
+     - 0
+     - +0.03
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 5: trial 4 with scan chains ordered by clock net (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.31
+     - 0
+     - +0.09
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 6: ring nets to the stock builder, constraints read again at global route (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.20
+     - 0
+     - +0.10
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 7: review fixes, first form (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.06
+     - 0
+     - +0.07
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 8: gates as branch roots (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.14
+     - 0
+     - -0.03
+     - 0
+     - --
+     - not recorded
+   * - Clock trials 9 and 10: stopped after the tree (clock power record)
+     - uncommitted trial scripts
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - not recorded
+   * - Clock trial 11: chains behind gate outputs, target 90% (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - +0.05
+     - 0
+     - +0.08
+     - 0
+     - --
+     - not recorded

@@ -1,0 +1,224 @@
+# Karri-CMP clock delay for early registers
+
+# Follow a clock net up through its buffers and gates to the clock port
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set ::clock_delay_index 0
+
+proc is_register {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [$inst findITerm X]
+  }
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm GCLK]
+  }
+  return "NULL"
+}
+
+proc clock_children {inst} {
+  set output [clock_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set children {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend children [$iterm getInst]
+    }
+  }
+  return $children
+}
+
+# Tell whether a tree cell (a buffer or a gate) leads to registers only,
+# give the latest register arrival below it at one corner, and tell whether
+# a functional port register lies below it (on_functional_port, in
+# flow/scan_ends.tcl)
+proc register_subtree {inst corner} {
+  global subtree_memo
+  set key [$inst getName]
+  if {[info exists subtree_memo($key)]} {
+    return $subtree_memo($key)
+  }
+  set only 1
+  set latest ""
+  set port 0
+  set children [clock_children $inst]
+  if {[llength $children] == 0} {
+    set only 0
+  }
+  foreach child $children {
+    if {[is_register $child]} {
+      set arrival [clock_arrival [sta::find_pin "[$child getName]/CLK"] $corner]
+      if {[on_functional_port $child]} {
+        set port 1
+      }
+    } else {
+      lassign [register_subtree $child $corner] child_only arrival child_port
+      if {!$child_only} {
+        set only 0
+      }
+      if {$child_port} {
+        set port 1
+      }
+    }
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  set subtree_memo($key) [list $only $latest $port]
+  return $subtree_memo($key)
+}
+
+proc clock_input {inst} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Put a chain of small buffers ahead of a buffer's input, or behind a gate's
+# output, so that a chain on a gated branch is gated too and stops while
+# the gate is closed
+proc delay_clock_branch {inst stages master} {
+  set block [ord::get_db_block]
+  set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+  set pin [expr {$gate ? [clock_output $inst] : [clock_input $inst]}]
+  set end_net [$pin getNet]
+  $pin disconnect
+  if {$gate} {
+    set net [odb::dbNet_create $block "clkdelay_[incr ::clock_delay_index]_gate_net"]
+    $net setSigType CLOCK
+    $pin connect $net
+  } else {
+    set net $end_net
+  }
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "clkdelay_[incr ::clock_delay_index]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if {$gate && $stage == $stages - 1} {
+      set net $end_net
+    } else {
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+  }
+  if {!$gate} {
+    $pin connect $net
+  }
+}
+
+# Delay an early register subtree from the top down: as much at its root as
+# its latest register allows, then the rest at each branch below. A branch
+# with a functional port register aims below the target by the port offset,
+# because sign-off holds port registers within 0.5 ns of the mean arrival,
+# which lies below the target, and a long chain ends later once routed.
+proc delay_subtree {inst shift target tolerance stage master} {
+  lassign [register_subtree $inst $::balance_corner] only latest port
+  set stages 0
+  if {$port} {
+    set target [expr {$target - $::balance_port_offset}]
+  }
+  if {$latest ne ""} {
+    set room [expr {$target - $latest - $shift}]
+    if {$room > $tolerance} {
+      set stages [expr {int(floor($room / $stage))}]
+    }
+  }
+  if {$stages > 0} {
+    delay_clock_branch $inst $stages $master
+    set shift [expr {$shift + $stages * $stage}]
+  }
+  set added $stages
+  foreach child [clock_children $inst] {
+    if {![is_register $child]} {
+      incr added [delay_subtree $child $shift $target $tolerance $stage $master]
+    }
+  }
+  return $added
+}
+
+# Delay the register subtrees of a clock whose registers arrive well before
+# the target, the arrival below which the given share of its registers lie.
+# A chain link's delay depends on its load and input edge, so each pass is
+# timed again and the next one delays what is still early.
+proc delay_early_registers {clock_port corner share tolerance_ns stage_ns master_name passes port_offset_ns} {
+  global subtree_memo
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set ::balance_corner $corner
+  set ::balance_port_offset $port_offset_ns
+
+  # Target from the registers' arrivals
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {[clock_port_of $net] ne $clock_port} continue
+    lappend arrivals [clock_arrival [sta::find_pin "[$inst getName]/CLK"] $corner]
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]]
+  puts [format "Clock balance: %s %d registers, target %.3f ns at %s" $clock_port [llength $arrivals] $target $corner]
+
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    array unset subtree_memo
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+
+    # Roots of the register subtrees: buffers and gates that lead to
+    # registers only, driven by a cell that does not
+    set roots {}
+    foreach inst [$block getInsts] {
+      set output [clock_output $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      lassign [register_subtree $inst $corner] only latest
+      if {!$only} continue
+      set driver [[[clock_input $inst] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [clock_output [$driver getInst]] ne "NULL"} {
+        lassign [register_subtree [$driver getInst] $corner] parent_only parent_latest
+        if {$parent_only} continue
+      }
+      if {[clock_port_of [[clock_input $inst] getNet]] ne $clock_port} continue
+      lappend roots $inst
+    }
+    set added 0
+    foreach root $roots {
+      incr added [delay_subtree $root 0.0 $target $tolerance_ns $stage_ns $master]
+    }
+    puts "Clock balance: pass $pass, $added buffers ahead of [llength $roots] register subtrees"
+    if {$added == 0} break
+  }
+}
