@@ -147,11 +147,9 @@ proc delay_clock_branch {inst stages master} {
 proc delay_subtree {inst shift target tolerance stage master} {
   lassign [register_subtree $inst $::balance_corner] only latest port
   set stages 0
-  if {$port} {
-    set target [expr {$target - $::balance_port_offset}]
-  }
+  set aim [expr {$port ? $target - $::balance_port_offset : $target}]
   if {$latest ne ""} {
-    set room [expr {$target - $latest - $shift}]
+    set room [expr {$aim - $latest - $shift}]
     if {$room > $tolerance} {
       set stages [expr {int(floor($room / $stage))}]
     }
