@@ -163,13 +163,26 @@ placement; trials 5 and later the placement with the scan order by clock net.
     Lane 3's pixel input registers still ended 0.77 ns after the mean: their
     branch hangs on a 700 um net from the trunk, which the global routes made
     0.5 ns slower than the placement estimate had it.
-12. Trial 11's tree, with a trim after global routing
-    (``trim_late_chains``): links come off the lowest chains whose registers
-    arrive more than 0.3 ns after the mean, and the changed clock nets are
-    routed again before the constraints are read and the repair runs.
-13. Trial 12 with every register of a grouped net behind a leaf buffer, so
-    that no register hangs a level above its neighbours (the output FIFO's
-    early registers of trial 7 were such single loads).
+12. Trial 11's tree, with a trim after global routing: links came off the
+    lowest chains whose registers arrived more than 0.3 ns after the mean.
+    The links were deleted from the database inside the incremental global
+    route, and the next parasitics estimate stopped the run
+    (``[ERROR EST-0104] inconsistent parasitics state``).
+13. The same trim through the resizer's ``remove_buffers``, and every
+    register of a grouped net behind a leaf buffer, so that no register hangs
+    a level above its neighbours. The trim took 18 links off 10 chains, but
+    lane 2's pixel input branch ended later, not earlier (3.98 ns against a
+    mean of 3.01): the link left at the chain's end now drove the 700 um net
+    to the branch (0.127 pF, 0.675 ns). The trim was dropped.
+14. No trim. The step counts 0.16 ns a link, so that a chain falls short at
+    the tree and lands near the target once legalized and routed, and a
+    branch with a functional port register aims 0.25 ns below the target.
+    The offset was taken again at every level down a branch, so the output
+    FIFO's registers (``out_valid`` among them) stayed 0.9 ns early. Stopped
+    after the tree.
+15. Trial 14 with the offset taken once. After the tree the core registers
+    arrived between 2.896 and 3.513 ns at slow (median 3.186), with 211 hold
+    cells from the repair there.
 
 .. list-table:: Trials at global route (flow estimate, v11 activity)
    :header-rows: 1
