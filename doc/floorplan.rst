@@ -410,11 +410,12 @@ down. A link gives 0.11 to 0.12 ns at the slow corner on the placement
 estimate, and about 14% more once legalized and routed, so the step counts
 0.16 ns a link, which falls short of the target rather than past it. It is
 timed again after each pass and runs up to four passes. A branch that holds
-a functional port register aims 0.6 ns below the target, nearer the mean
-arrival that sign-off holds port registers to. The pixel input branches hang
-on the longest nets from the trunk, and in trial 15 of the clock power record
-they ended 0.42 ns past their aim after the tree and 0.24 ns more on the
-global routes. A chain on a gated branch sits
+a register on a functional port's path aims 0.25 ns below the target, near
+the mean arrival that sign-off holds port registers to. Those registers are
+the ones that the pixel inputs and ``out_ready`` reach, and the ones that
+reach the stream outputs, through up to five cells of logic, since sign-off
+counts the registers behind logic too (the class selects behind the pixel
+class inputs). A chain on a gated branch sits
 behind the gate's output, so that it stops while the gate is closed. A chain
 of small buffers ahead of a branch switches far less than the level buffers of
 a balanced tree. Registers later than the target are not moved.

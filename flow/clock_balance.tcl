@@ -54,10 +54,65 @@ proc clock_children {inst} {
   return $children
 }
 
+# Mark the registers on the paths of the functional ports of the core clock:
+# those that the pixel inputs and out_ready reach, and those that reach the
+# stream outputs, through up to five cells of logic
+proc mark_port_registers {} {
+  array unset ::port_registers
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && ([string match pix* $name] || $name eq "out_ready")} {
+      set nets [list [$bterm getNet]]
+      for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+              if {[[$iterm getMTerm] getName] eq "D"} {
+                set ::port_registers([$inst getName]) 1
+              }
+              continue
+            }
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+        set nets $next
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT" && [string match out_* $name]} {
+      set nets [list [$bterm getNet]]
+      for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} continue
+          set inst [$driver getInst]
+          if {[is_register $inst]} {
+            set ::port_registers([$inst getName]) 1
+            continue
+          }
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  puts "Clock balance: [array size ::port_registers] registers on the functional ports"
+}
+
 # Tell whether a tree cell (a buffer or a gate) leads to registers only,
 # give the latest register arrival below it at one corner, and tell whether
-# a functional port register lies below it (on_functional_port, in
-# flow/scan_ends.tcl)
+# a functional port register lies below it
 proc register_subtree {inst corner} {
   global subtree_memo
   set key [$inst getName]
@@ -74,7 +129,7 @@ proc register_subtree {inst corner} {
   foreach child $children {
     if {[is_register $child]} {
       set arrival [clock_arrival [sta::find_pin "[$child getName]/CLK"] $corner]
-      if {[on_functional_port $child]} {
+      if {[info exists ::port_registers([$child getName])]} {
         set port 1
       }
     } else {
@@ -177,6 +232,7 @@ proc delay_early_registers {clock_port corner share tolerance_ns stage_ns master
   set master [[ord::get_db] findMaster $master_name]
   set ::balance_corner $corner
   set ::balance_port_offset $port_offset_ns
+  mark_port_registers
 
   # Target from the registers' arrivals
   sta::worst_slack_cmd max

@@ -34,8 +34,7 @@ report_register_latency slow
 
 # Delay the register branches that arrive well before most registers
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-source $::env(PROJECT_DIR)/flow/scan_ends.tcl
-delay_early_registers clk slow $::env(CLOCK_BALANCE_SHARE) 0.15 0.16 sg13g2_buf_1 4 0.6
+delay_early_registers clk slow $::env(CLOCK_BALANCE_SHARE) 0.15 0.16 sg13g2_buf_1 4 0.25
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(KARRI_SDC)
@@ -45,6 +44,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # End each scan chain on a flop whose clock arrives near the mean
+source $::env(PROJECT_DIR)/flow/scan_ends.tcl
 place_scan_ends 0.15 800
 estimate_parasitics -placement
 

@@ -182,7 +182,15 @@ placement; trials 5 and later the placement with the scan order by clock net.
     after the tree.
 15. Trial 14 with the offset taken once. After the tree the core registers
     arrived between 2.896 and 3.513 ns at slow (median 3.186), with 211 hold
-    cells from the repair there.
+    cells from the repair there. At global route: 10.8 mW, idle 4.3% and
+    partial load 52.5% of full load (estimated as in trial 11), setup +0.26
+    and hold +0.05 ns, 323 hold cells. But lane 2's and lane 3's pixel input
+    registers arrived 0.63 ns after the mean (3.003 ns), over the 0.5 ns port
+    bar. Their branches had ended 0.42 ns past the 2.98 ns aim after the
+    tree, because sub-branches below the pixel gates got chains of their own
+    on top of the chain above the gate, and the routes added 0.24 ns more.
+16. Port branches aim 0.6 ns below the target. This is the flow that the
+    release 1.2 run (v12) used.
 
 .. list-table:: Trials at global route (flow estimate, v11 activity)
    :header-rows: 1
@@ -286,3 +294,12 @@ placement; trials 5 and later the placement with the scan order by clock net.
      - 1.00
      - +0.05, +0.08
      - 319
+   * - 15
+     - 10.8
+     - 16.1
+     - 3.5
+     - 2,505
+     - 2.99
+     - 0.99
+     - +0.26, +0.05
+     - 323

@@ -425,3 +425,39 @@ table explain the runs that decided something.
      - 0
      - --
      - not recorded
+   * - Clock trial 12: trim of late chains by deleting links (clock power record)
+     - uncommitted trial scripts
+     - global route, stopped (EST-0104)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - not recorded
+   * - Clock trial 13: trim through remove_buffers (clock power record)
+     - uncommitted trial scripts
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 14: 0.16 ns a link, port offset taken at every level (clock power record)
+     - uncommitted trial scripts
+     - clock tree
+     - +0.46
+     - 0
+     - -0.06
+     - --
+     - --
+     - not recorded
+   * - Clock trial 15: port offset taken once, 0.25 ns (clock power record)
+     - e9ebfbb
+     - global route
+     - +0.26
+     - 0
+     - +0.05
+     - 0
+     - --
+     - not recorded
