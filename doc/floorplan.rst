@@ -440,6 +440,27 @@ macro input only where its own hold needs one. ``report_sram_clock_lead``
 register that launches into it or captures from it, and ``make hold-cells``
 counts the delay cells on macro inputs.
 
+.. list-table:: Clock figures of the release 1.2 run (v12), final report of the flow
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Core register latency, least, median, most
+     - 2.450, 2.788, 3.201 ns
+     - 0.986, 1.127, 1.275 ns
+   * - Least lead, banks
+     - 1.81 ns
+     - 0.72 ns
+   * - Least lead, line buffers
+     - 0.96 ns
+     - 0.40 ns
+
+The figures come from the flow's final report (``flow/final_report.tcl``),
+with each corner's own extraction. On sign-off's extraction release 1.1's
+tree gave a median latency of 3.43 ns at slow, and its flow report led the
+line buffers by 1.27 ns.
+
 After the tree the flow reads the constraints again with ``clock_tree_built``
 set (``flow/post_cts.tcl``), so that the port budgets count from the
 registers' mean arrival, and repairs setup and hold against the propagated

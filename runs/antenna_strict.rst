@@ -62,3 +62,50 @@ What this leaves
   layout change that lengthens such a net can cross 200; the flow's
   ``check_antennas`` and sign-off's ``antenna`` check read the routed
   database and judge it there. Not changed in release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 raised the flow's antenna margin from 20% to 35%
+(``repair_antennas -ratio_margin 35`` in ``flow/antenna.tcl``), so that the
+repair aims at 130 in the flow's own reading, and the same probe ran on the
+v12 GDS (``6_final.gds`` of the release 1.2 ``make signoff``), with the same
+two decks generated the same way, on four threads each. The cumulative
+ratios were read from the items of the run with the Ant.b limit divided by
+50, which lists every gate with its ratio on each layer, counting only gates
+in the block's own cell on nets without a diode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Worst cumulative ratio, no diode
+     - Gate polygons over 200
+     - Over 180 (90%)
+     - Over 150
+   * - v11 (release 1.1, margin 20%)
+     - 198.9
+     - 0
+     - not counted
+     - not counted
+   * - v12 (release 1.2, margin 35%)
+     - 201.4
+     - 4 (two cells)
+     - 56
+     - 142
+
+The strict deck with the kit's limits, run on its own (1,190 s, four
+threads), listed 20 items, all Ant.b from Metal3 to TopMetal2 on the four
+gate polygons of those two cells. The run with the divided limit took
+1,218 s. Each input gate of a cell reads as two polygons in the deck. The probe does
+not meet the aim of 90% of the limit. The two cells over 200 are the inputs of the hold delay cells that the repair placed on the port
+nets ``pix0_data[15]`` and ``pix0_data[14]``, beside their pins on
+the north edge (201.4 and 201.2). The other cells over 180 lie across the
+block. The flow's own reading (``check_antennas`` after routing: 0 nets) and
+sign-off's ``antenna`` check (v12 whole run: pass) both judge these nets
+within the rule after the larger margin, so the flow's model and this deck
+differ by more than the margin moved: the margin changed which nets were
+worst, not how far the deck's reading of the worst lay from the flow's. The
+closing guide of the sign-off command expects ratios up to 220 from this
+stricter deck on a block. A repair driven by the deck's own reading (a diode
+on each gate that it lists over 180, then routing again) was not tried.

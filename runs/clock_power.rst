@@ -189,8 +189,19 @@ placement; trials 5 and later the placement with the scan order by clock net.
     bar. Their branches had ended 0.42 ns past the 2.98 ns aim after the
     tree, because sub-branches below the pixel gates got chains of their own
     on top of the chain above the gate, and the routes added 0.24 ns more.
-16. Port branches aim 0.6 ns below the target. This is the flow that the
-    release 1.2 run (v12) used.
+16. Port branches aim 0.6 ns below the target. At global route the port
+    registers that the branch search found (pixel data, the stream FIFO's
+    output registers) now lay 0.15 to 0.67 ns before the mean, and lanes 2
+    and 3's class selects, which sit behind logic from the class inputs and
+    which the search (through buffers only) had missed, still 0.61 to
+    0.64 ns after it. With the 0.25 ns of trial 15 the registers that it
+    found had lain within 0.30 ns of the mean.
+17. Port registers found through up to five cells of logic from the pixel
+    inputs and ``out_ready``, and back from the stream outputs (178
+    registers), aiming 0.25 ns below the target. At global route every port
+    register of the core clock lay between 0.30 ns before and 0.36 ns after
+    the mean, by a scratch reading of the flow's estimate. This is the flow
+    of the release 1.2 run (v12).
 
 .. list-table:: Trials at global route (flow estimate, v11 activity)
    :header-rows: 1
@@ -303,3 +314,151 @@ placement; trials 5 and later the placement with the scan order by clock net.
      - 0.99
      - +0.26, +0.05
      - 323
+   * - 16
+     - 10.8
+     - 16.1
+     - 3.5
+     - 2,502
+     - 2.98
+     - 0.99
+     - +0.27, +0.02
+     - 306
+   * - 17
+     - 10.7
+     - 16.1
+     - 3.5
+     - 2,487
+     - 2.99
+     - 0.96
+     - +0.29, +0.03
+     - 314
+
+Release 1.2 run (v12)
+---------------------
+
+``make signoff`` on a fresh clone of commit f932d6e, with ``build/`` a link
+to an empty folder and the clone unchanged for the whole run, built the
+block with the flow of trial 17 and gave SIGNOFF PASS at ``karri_cmp`` (30
+checks passed). Its global route stage gave the same figures as trial 17.
+The figures below are sign-off's on that database (typical corner for power,
+the full-load bench run for activity), and the breakdown by kind is
+``make clock-power`` on the same database with sign-off's extraction and
+activity, which ``make signoff`` runs.
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 1079 s
+   PASS  power        4 of 4 items passed, 1094 s
+   port_skew/func/slow_1p08V_125C/clk: 0.35315 ns (at most 0.5), g_lane[0].lane_inst/sof_error$_DFF_PN0_/CLK at 3.013, mean 2.66; 0 of 209 port registers over
+   slew/func/typ_1p20V_25C: 107.45 ps (at most 150), g_lane[2].lane_inst/descriptors.g_entry[6].entry[27]$_DFF_PN0_/CLK; 0 of 6931 pins over
+   total: 43.58 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   SIGNOFF PASS karri_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. code-block:: text
+
+   Clock power: 2487 tree cells, 210 clock gates, 6931 register clock pins, 16 SRAM clock pins, 17 other sinks
+   Clock power: by kind
+                               cells   internal  switching    leakage   total mW
+     SRAM branch buffers          12      0.208      0.180     0.0000      0.388
+     clock gates                 210      0.466      0.090     0.0001      0.556
+     delay chain buffers         835      0.510      0.288     0.0001      0.798
+     dummy loads                  11      0.000      0.000     0.0000      0.000
+     tree buffers               1419      2.628      5.323     0.0005      7.951
+   Clock power: by size
+     sg13g2_buf_1                843      0.513      0.299     0.0001      0.812
+     sg13g2_buf_16                35      0.587      1.157     0.0000      1.745
+     sg13g2_buf_2                611      0.948      1.843     0.0001      2.792
+     sg13g2_buf_4                604      0.925      1.852     0.0002      2.777
+     sg13g2_buf_8                173      0.372      0.639     0.0001      1.011
+     sg13g2_slgcp_1              210      0.466      0.090     0.0001      0.556
+   Clock power: switching on the clock nets' wires 3.498 mW, on their sink pins 2.383 mW
+   Hold cells: 314 in the database
+   Hold cells: mode func    functional      worst at fast    92
+   Hold cells: mode func    macro input     worst at fast    18
+   Hold cells: mode func    output port     worst at fast    55
+   Hold cells: mode func    scan shift hop  worst at fast   113
+   Hold cells: mode func    36 with no timed path end in this mode
+
+The script's clock group reads 9.75 mW against sign-off's 9.693 mW, because
+it annotates the activity by pin name on its own (165,678 pins against
+sign-off's 165,667). The buffers' internal power fell from 13.8 to 3.8 mW,
+the wires' switching from 4.8 to 3.5 mW and the sink pins' from 4.1 to
+2.4 mW. The delay chains of the balance step draw 0.80 mW, against 2.93 mW
+for release 1.1's. The scan shift hops, 1,209 of release 1.1's hold cells,
+need 113, and 18 cells sit on macro inputs, where the lead of 0.96 ns at
+slow falls short of a macro's own hold (the fallback of the specification's
+memory section); setup at those inputs is met with the rest.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - v11 (release 1.1)
+     - v12 (release 1.2)
+     - Target of this release
+   * - Clock network power, full load
+     - 22.678 mW
+     - 9.693 mW (42.7%)
+     - at most 60% (13.61 mW), met
+   * - Sequential power
+     - 16.304 mW
+     - 16.096 mW
+     - --
+   * - Combinational power
+     - 3.255 mW
+     - 3.188 mW
+     - --
+   * - Standard-cell power, full load
+     - 42.238 mW
+     - 28.977 mW (-31.4%)
+     - at most 33.8 mW, met
+   * - Idle, share of full load
+     - 2.983 mW, 7.1%
+     - 1.270 mW, 4.4%
+     - at most 15%, met
+   * - Partial load, share of full load
+     - 22.551 mW, 53.4%
+     - 15.201 mW, 52.5%
+     - at most 58%, met
+   * - Tree buffers by size
+     - 2,852 sg13g2_buf_8, 113 sg13g2_buf_16
+     - 611 sg13g2_buf_2, 604 sg13g2_buf_4, 173 sg13g2_buf_8, 35 sg13g2_buf_16, 843 sg13g2_buf_1
+     - --
+   * - Core register latency at slow, least, median, most (flow report)
+     - 2.705, 3.425, 4.347 ns (sign-off's extraction)
+     - 2.450, 2.788, 3.201 ns
+     - --
+   * - Mean core clock arrival at slow (sign-off)
+     - 3.237 ns
+     - 2.660 ns
+     - --
+   * - Least SRAM lead, slow and fast (flow report)
+     - 1.27, 0.54 ns
+     - 0.96, 0.40 ns
+     - --
+   * - Hold delay cells
+     - 1,756
+     - 314
+     - fewer than v11, met
+   * - Setup, hold slack (sign-off)
+     - +0.048, +0.021 ns
+     - +0.585, +0.016 ns
+     - met
+   * - Port skew at slow, clock slew at typical (sign-off)
+     - 0.307 ns, 61 ps
+     - 0.353 ns, 107 ps
+     - at most 0.5 ns and 150 ps, met
+   * - Placed cells, without fill and decap (sign-off)
+     - 51,548
+     - 48,916
+     - --
+   * - DRC, LVS (sign-off)
+     - 0, 11 of 11
+     - 0, 11 of 11
+     - --
+
+The hold slack of +0.016 ns lies in the ring clock's domain, on the scan
+hop from ``ring_node_inst/in_frame_q`` into the ring's acknowledge
+synchronizer at the fast corner, whose tree the flow's tree builder still
+builds. The clock slew rose from 61 to 107 ps at typical, because the leaf
+buffers are now the smallest that meet 0.15 ns at slow.

@@ -91,3 +91,45 @@ instead of 219, with the same worst slacks (+0.17 ns setup, +0.10 ns hold),
 for about 100 s more. It has not been run through the whole flow and
 sign-off, so release 1.1 does not carry it, and sign-off, which picks its own
 reference at each corner, is unaffected.
+
+Release 1.2
+-----------
+
+Release 1.2 reads the constraints again at the start of the repair after
+global routing (``flow/antenna.tcl``), and skips the stock repair of that
+stage, which would have run before it. ``make port-reference``
+(``flow/port_reference.tcl``), which ``make signoff`` now runs, reads the
+reference register that the flow's final constraints name for each clock,
+and compares its arrival with the mean over the clock's registers on
+sign-off's extraction, one corner a session, as sign-off's constraints
+measure both.
+
+.. code-block:: text
+
+   Port reference: clk slow_1p08V_125C reference g_lane[3].lane_inst/rice.length[3]$_DFF_PN0_/CLK at 2.6281 ns, mean 2.6599 ns, -31.8 ps
+   Port reference: ring_clk slow_1p08V_125C reference ring_node_inst/req_addr[3]$_DFFE_PN0P_/CLK at 1.4449 ns, mean 1.4408 ns, +4.1 ps
+   Port reference: clk fast_1p32V_m40C reference g_lane[3].lane_inst/rice.length[3]$_DFF_PN0_/CLK at 1.0909 ns, mean 1.1110 ns, -20.0 ps
+   Port reference: ring_clk fast_1p32V_m40C reference ring_node_inst/req_addr[3]$_DFFE_PN0P_/CLK at 0.5702 ns, mean 0.5626 ns, +7.6 ps
+
+.. list-table:: Distance of the flow's reference register from the mean, sign-off's extraction
+   :header-rows: 1
+
+   * - Database
+     - ``clk`` slow
+     - ``clk`` fast
+     - ``ring_clk`` slow
+     - ``ring_clk`` fast
+   * - v11 (release 1.1), the same script
+     - -122.5 ps
+     - -58.7 ps
+     - -100.0 ps
+     - -37.5 ps
+   * - v12 (release 1.2)
+     - -31.8 ps
+     - -20.0 ps
+     - +4.1 ps
+     - +7.6 ps
+
+The pick is no longer the tree stage's, and the tree itself changed in 1.2,
+so the two rows differ in both. The remaining 31.8 ps is what detailed
+routing, decap and extraction moved after global routing.

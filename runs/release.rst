@@ -295,3 +295,140 @@ What changed from 1.0
 * The layout picture is redrawn.
 
 The RTL, the outline, the pins and the function are those of 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit RELEASE_COMMIT, tagged ``v1.2`` (annotated), and
+recovers clock network power.
+
+Sign-off and release run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the v12 routed database of ``runs/clock_power.rst``: ``make
+signoff`` on a fresh clone of commit f932d6e with ``build/`` a link to an
+empty folder, unchanged for the whole run. Its whole sign-off run gave
+SIGNOFF PASS (30 checks passed, record not applicable because the run wrote
+``runs/signoff.csv``), and commit 387acbf holds that file. The
+release run below was made on the same database, in the same checkout, with
+``runs/signoff.csv`` as the whole run recorded it.
+
+.. code-block:: text
+
+   signoff run signoff/karri_cmp.toml -j 8 --release \
+       -D final=build/flow/results/ihp-sg13g2/karri_cmp/base --out build/signoff/release
+
+RELEASE_RUN_BLOCK
+
+Released database
+~~~~~~~~~~~~~~~~~
+
+The released database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (under ``build/flow/results/ihp-sg13g2/karri_cmp/base/``)
+     - SHA-256
+   * - ``6_final.odb``
+     - ``b87a2819137590d27166b7dc60cbe1873bb7b52d547add6c8962fff0908f235d``
+   * - ``6_final.gds``, as written
+     - ``b41af33278f65b4bceb6d39fdf10d85f880dfe02a5484352f12a8a54f2c09245``
+   * - ``6_final.gds`` with its header dates zeroed (``make gds-hash``)
+     - ``19df1e5b8ba22e6d4831496a50168b8f72c21033a4d12a4b9e0a4b86203b1d17``
+   * - ``1_2_yosys.v`` (synthesized netlist, the same as release 1.1's)
+     - ``68d62d1872948076db1306b3c03af1b7f0f2be5ca18d16b18235b6b840757761``
+
+Run time
+~~~~~~~~
+
+On release 1.2's layout (v12, 15 cores, with trial runs and the antenna
+probes beside it) ``make signoff`` took 163 minutes (9,760 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the v12 run
+     - Threads
+     - Time
+   * - the flow, synthesis to GDS
+     - eight
+     - 91 minutes
+   * - detailed routing with the decap cells, within the flow
+     -
+     - 63 minutes (five rounds of antenna repair)
+   * - the whole sign-off run
+     - eight
+     - 50 minutes
+   * - DRC, the longest check
+     -
+     - 2,952 s
+   * - the three power runs, views, own checks and reports
+     - four
+     - 19 minutes
+
+Power
+~~~~~
+
+Power is given at the typical corner, from one ``signoff run --only power``
+of each workload on the v12 database within ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Clock network (mW)
+     - Registers (mW)
+     - Logic (mW)
+     - Share of full load
+   * - full load
+     - 28.977
+     - 9.693
+     - 16.096
+     - 3.188
+     - 100%
+   * - idle
+     - 1.270
+     - 1.093
+     - 0.118
+     - 0.059
+     - 4.4%
+   * - partial load
+     - 15.201
+     - 5.375
+     - 8.057
+     - 1.770
+     - 52.5%
+
+Release 1.1 gave 42.238, 2.983 and 22.551 mW (7.1% and 53.4%). The partial
+ratio fell a little rather than rising, because the clock network of the
+two disabled lanes stops with their unit gates, and the shared part of the
+new tree is small.
+
+Tags
+~~~~
+
+``signoff lock`` passes at ``v1.1`` and at this release. At ``v1.0`` it
+fails: "fail files: 2 of 11 locked files are missing or changed:
+tb/README.rst, tb/karri_cmp_tb.sv", because release 1.1 changed the idle
+run of the bench, which the lock now holds. Nothing at the tag was changed.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* The core clock's tree is the project's own (``flow/clock_build.tcl``,
+  ``flow/clock_balance.tcl``): clock network power 22.678 to 9.693 mW,
+  standard-cell power at full load 42.238 to 28.977 mW.
+* The scan chains are taken one clock net at a time within each band, and
+  hold delay cells fell from 1,756 to 314.
+* The flow reads the constraints again before the repair after global
+  routing, and skips the stock repair there.
+* The antenna repair aims at 65% of the limit.
+* The clock plan was reviewed (``doc/design_review.rst``, rows 15 to 20).
+* ``make clock-power``, ``make hold-cells`` and ``make port-reference``
+  report on the final database within ``make signoff``.
+* The README is shortened, and the release details are kept here.
+
+The RTL, the outline, the pins, the macro placement and the function are
+those of 1.1.

@@ -461,3 +461,39 @@ table explain the runs that decided something.
      - 0
      - --
      - not recorded
+   * - Clock trial 16: port offset 0.6 ns (clock power record)
+     - 2777509
+     - global route
+     - +0.27
+     - 0
+     - +0.02
+     - 0
+     - --
+     - not recorded
+   * - Clock trial 17: port registers found through logic (clock power record)
+     - f932d6e
+     - global route
+     - +0.29
+     - 0
+     - +0.03
+     - 0
+     - --
+     - not recorded
+   * - v12: make signoff from a fresh clone, release 1.2 (clock power record)
+     - f932d6e
+     - detailed route, fill, final report; whole sign-off run, SIGNOFF PASS
+     - +0.585 (extracted), +0.585 at sign-off
+     - 0
+     - +0.018 (extracted, fast), +0.016 at sign-off
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - 1,647,488 um2, 56%
+   * - B: stricter antenna reading of the v12 GDS (stricter antenna record)
+     - f932d6e
+     - no flow stage; KLayout on the v12 GDS
+     - --
+     - --
+     - --
+     - --
+     - 20 items at the limit of 200 (two cells, worst 201.4); 56 gate polygons over 180
+     - --
