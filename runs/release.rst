@@ -299,8 +299,8 @@ The RTL, the outline, the pins and the function are those of 1.0.
 Release 1.2
 -----------
 
-Release 1.2 is commit RELEASE_COMMIT, tagged ``v1.2`` (annotated), and
-recovers clock network power.
+Release 1.2 is the commit tagged ``v1.2`` (annotated), and recovers clock
+network power.
 
 Sign-off and release run
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +318,47 @@ release run below was made on the same database, in the same checkout, with
    signoff run signoff/karri_cmp.toml -j 8 --release \
        -D final=build/flow/results/ihp-sg13g2/karri_cmp/base --out build/signoff/release
 
-RELEASE_RUN_BLOCK
+It took 25 minutes (1,492 s), and the verdict is SIGNOFF PASS with 31
+checks passed, the record among them (19 of 19 figures within their
+tolerance of ``runs/signoff.csv``), and 3 not applicable. The tool's lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    6 of 6 items passed, 29 s
+   PASS  equiv        6 of 6 items passed, 70 s
+   PASS  placement    3 of 3 items passed, 147 s
+   PASS  antenna      1 of 1 items passed, 176 s
+   PASS  bench        16 of 16 items passed, 221 s
+   PASS  grid         7 of 7 items passed, 289 s
+   PASS  crossings    9 of 9 items passed, 424 s
+   PASS  coverage     3 of 3 items passed, 664 s
+   PASS  parasitics   3 of 3 items passed, 727 s
+   PASS  electrical   28 of 28 items passed, 727 s
+   PASS  corners      15 of 15 items passed, 728 s
+   PASS  slack        57 of 57 items passed, 729 s
+   PASS  lvs          11 of 11 items passed, 782 s
+   PASS  macros       11 of 11 items passed, 1008 s
+   PASS  power        4 of 4 items passed, 1069 s
+   PASS  routing      6 of 6 items passed, 1072 s
+   PASS  rtl          6 of 6 items passed, 1083 s
+   PASS  gatesim      24 of 24 items passed, 1143 s
+   PASS  drc          3 of 3 items passed, 1172 s
+   PASS  exceptions   3 of 3 items passed, 1178 s
+   PASS  constrained  26 of 26 items passed, 1178 s
+   PASS  clocks       24 of 24 items passed, 1178 s
+   PASS  sdc          33 of 33 items passed, 1179 s
+   PASS  mutants      2 of 2 items passed, 1250 s
+   PASS  ir           2 of 2 items passed, 1482 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 5 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS karri_cmp: 31 passed; not applicable: frozen, rebuilt, levels
 
 Released database
 ~~~~~~~~~~~~~~~~~
