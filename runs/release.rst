@@ -299,7 +299,7 @@ The RTL, the outline, the pins and the function are those of 1.0.
 Release 1.2
 -----------
 
-Release 1.2 is the commit tagged ``v1.2`` (annotated), and recovers clock
+Release 1.2 is commit c68dfda, tagged ``v1.2`` (annotated), and recovers clock
 network power.
 
 Sign-off and release run

@@ -153,7 +153,7 @@ pytest into a virtual environment under `build/`.
 |---|---|---|---|---|
 | 1.0 | a1e0480 | `v1.0` | v9 (v10 rebuilt it byte for byte) | first signed-off block |
 | 1.1 | cc31f36 | `v1.1` (annotated) | v11 | power grid and decap, power workloads, reset check |
-| 1.2 | the commit tagged `v1.2` | `v1.2` (annotated) | v12 | clock network power recovery |
+| 1.2 | c68dfda | `v1.2` (annotated) | v12 | clock network power recovery |
 
 `runs/release.rst` holds the record of each release. It gives the release
 run of `signoff run --release` on the released database with its verdict, the
