@@ -48,12 +48,17 @@ set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_out]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out]
 
 # Crossings and asynchronous inputs
-# Every bound below is one core period at 120 MHz. The ring node holds the
-# address, direction and write data while its request toggle is pending, and
-# the core reads them two core edges after the toggle reaches the first
-# synchronizer stage, so one core period of skew between the bus and the toggle
-# is safe. The acknowledge side is the same in the other direction.
-set crossing_bound 8.333
+# Every bound below is one functional core period ($core_period, which the
+# mode's file sets: 8.333 ns in the 120 MHz grade and the test modes, 7.143 ns
+# in the 140 MHz grade and the flow). The ring node holds the address,
+# direction and write data while its request toggle is pending, and the core
+# reads them two core edges after the toggle reaches the first synchronizer
+# stage, so one core period of skew between the bus and the toggle is safe.
+# The acknowledge side is the same in the other direction.
+if {![info exists core_period]} {
+  error "constraints/common.sdc: the mode's file sets core_period before sourcing it"
+}
+set crossing_bound $core_period
 
 # Bound the ring-to-core request: toggle into its synchronizer, held bus into the config registers
 set request [get_cells ring_node_inst/req_*]

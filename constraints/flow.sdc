@@ -1,6 +1,9 @@
 # Karri-CMP flow constraints
 
-create_clock -name clk -period 8.333 [get_ports clk]
+# The flow repairs to the faster grade, 140 MHz, so that one routed database
+# serves both grades (func.sdc and func-140.sdc)
+set core_period 7.143
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 source constraints/common.sdc

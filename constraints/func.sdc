@@ -1,12 +1,4 @@
-# Karri-CMP functional mode
+# Karri-CMP functional mode, 120 MHz grade (the configuration karri_cmp)
 
-create_clock -name clk -period 8.333 [get_ports clk]
-create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
-
-# Hold scan shift off: the clock gates open on their enables and the scan muxes pass D
-set_case_analysis 0 [get_ports scan_en]
-# Hold test mode off: resets come from their synchronizers
-set_case_analysis 0 [get_ports test_mode]
-
-source constraints/common.sdc
-source constraints/scan.sdc
+set core_period 8.333
+source constraints/func_mode.sdc

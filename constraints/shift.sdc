@@ -1,5 +1,9 @@
 # Karri-CMP scan shift mode
 
+# The crossing bounds of the shared constraints stay at the 120 MHz core
+# period in the test modes, which both grades share
+set core_period 8.333
+
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 

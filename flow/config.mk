@@ -29,7 +29,7 @@ export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_KEEP_MODULES ?= lane merger rate_control stream_fifo ring_node config_regs
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 7143
 
 # Floorplan: outline from flow/outline.tcl at 52% starting utilization
 export DIE_AREA ?= 0 0 2207.52 1379.70

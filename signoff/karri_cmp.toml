@@ -1,8 +1,13 @@
 include = "signoff/karri_cmp.limits.toml"
-design = "design.json"
+# Two speed grades of one routed database: the 120 MHz configuration karri_cmp
+# (grade empty) and the 140 MHz variant karri_cmp-140 (-D grade=-140), which
+# differ only in the core clock's period of the func mode and the bench's
+name = "karri_cmp$grade"
+design = "design$grade.json"
 patience = 4
 
 [vars]
+grade = ""
 work = "build/flow/results/ihp-sg13g2/karri_cmp/base"
 final = "build/flow/results/ihp-sg13g2/karri_cmp/base"
 workload = "test=workload"
@@ -16,7 +21,7 @@ gds = "$final/6_final.gds"
 # Modes: scan_en and test_mode held by case analysis in each
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func$grade.sdc"]
 
 [[mode]]
 name = "shift"
