@@ -31,9 +31,8 @@ module lane_descriptor_fifo (
   logic                    pop;
   logic                    books_enable;
   logic                    books_clk;
-  logic [9:0]              fill_released;
   logic [4:0]              count_popped;
-  logic [9:0]              fill_popped;
+  logic [9:0]              fill_less_head;
 
   // Hold a closed row for one cycle before it is written.
   // The row's last words are still in the write queue when it closes, so the
@@ -100,12 +99,12 @@ module lane_descriptor_fifo (
 
   // Track count, fill and pointers
   assign books_enable = stage_active | push_valid | desc_pop;
-  assign fill_released = pop ? {1'b0, head_length} : 10'd0;
 
-  // Apply the pop first, so that the late close and word count from the
-  // packer only select among finished sums
+  // Form the fill with and without the head's release in parallel.
+  // The pop from the merger and the word count from the packer arrive late,
+  // so they only select among finished sums.
   assign count_popped = count - {4'd0, pop};
-  assign fill_popped = fill - fill_released;
+  assign fill_less_head = fill - {1'b0, head_length};
 
   clock_gate books_gate (
     .clk         (clk),
@@ -123,14 +122,20 @@ module lane_descriptor_fifo (
       free_pointer <= '0;
     end else begin
       count <= close ? count_popped + 5'd1 : count_popped;
-      case (words_added)
-        2'd1:    fill <= fill_popped + 10'd1;
-        2'd2:    fill <= fill_popped + 10'd2;
-        default: fill <= fill_popped;
+      case ({pop, words_added})
+        3'b001:  fill <= fill + 10'd1;
+        3'b010:  fill <= fill + 10'd2;
+        3'b100:  fill <= fill_less_head;
+        3'b101:  fill <= fill_less_head + 10'd1;
+        3'b110:  fill <= fill_less_head + 10'd2;
+        3'b111:  fill <= fill_less_head;
+        default: fill <= fill;
       endcase
       write_pointer <= write_pointer + {3'd0, push_valid};
       read_pointer <= read_pointer + {3'd0, pop};
-      free_pointer <= free_pointer + fill_released[8:0];
+      if (pop) begin
+        free_pointer <= free_pointer + head_length;
+      end
     end
   end
 

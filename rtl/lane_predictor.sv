@@ -28,6 +28,8 @@ module lane_predictor #(
   logic [15:0] north;
   logic [15:0] northwest;
   logic        west_below;
+  logic        above_both;
+  logic        below_both;
   logic [15:0] low;
   logic [15:0] high;
   logic [15:0] prediction;
@@ -49,15 +51,19 @@ module lane_predictor #(
   assign west = first ? 16'd0 : west_stored;
   assign northwest = (top | first) ? 16'd0 : northwest_stored;
 
-  // Predict with the median edge detector
+  // Predict with the median edge detector.
+  // The northwest neighbour is compared with west and north directly rather
+  // than with their maximum and minimum, so the compares run side by side.
   assign west_below = west < north;
   assign low = west_below ? west : north;
   assign high = west_below ? north : west;
+  assign above_both = (northwest >= west) & (northwest >= north);
+  assign below_both = (northwest <= west) & (northwest <= north);
 
   always_comb begin
-    if (northwest >= high) begin
+    if (above_both) begin
       prediction = low;
-    end else if (northwest <= low) begin
+    end else if (below_both) begin
       prediction = high;
     end else begin
       prediction = west + north - northwest;

@@ -197,3 +197,66 @@ slack, the placement, the scan chains and the idle and partial power were not
 measured. From the synthesized area and the scan replacement of the 260 new
 flops, starting utilization is estimated to rise from 52.08% to about 52.7%,
 inside the floorplan check's band of 1% around 52%.
+
+Release 1.3: parallel compares in the predictor and the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's worst setup path (+0.585 ns at 8.333 ns) was lane 3's
+quantizer output into the predictor's L4 register, and the descriptor fill
+was within 0.46 ns in the closure record's table by class. At 7.143 ns both
+classes are short by more than the 1.19 ns that the faster grade takes. Two
+changes restructure logic inside a stage. Neither moves a register, so the
+pipeline, its latencies and the context loop stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Files
+   * - The median edge detector compares the northwest neighbour with west
+       and north directly, side by side with the west and north compare,
+       instead of with their maximum and minimum after it
+     - the compare of northwest against the maximum waited for the
+       west-north compare and its multiplexer, which put three compares and
+       two multiplexers in series in L4
+     - ``lane_predictor.sv``
+   * - The descriptor FIFO forms the fill with and without the head's length
+       released, each plus 0, 1 and 2 words, and the pop and the word count
+       select among them. The free pointer adds the head's length only on a
+       pop.
+     - the pop from the merger and the 16-to-1 head multiplexer were in
+       series with the subtract and the add
+     - ``lane_descriptor_fifo.sv``
+
+Each module was proven equal to its release 1.2 version, register for
+register, with Yosys (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct``, ``equiv_status -assert``, the clock gate cell modelled as
+an AND of the clock with its enables). The predictor gave 325 of 325
+equivalence cells proven and the FIFO 1,262 of 1,262. The same proof on a
+copy of the FIFO in which the pop with one word added two failed with 10
+unproven cells.
+
+.. list-table:: T1 is the release 1.2 RTL and T2 this RTL, both with the flow
+   at 7.143 ns, at the slow corner with the placement or global route estimate
+   :header-rows: 1
+
+   * - Figure
+     - T1
+     - T2
+   * - setup after the tree's repair
+     - -0.192 ns (one endpoint, a chain of 25 repair buffers, see
+       ``runs/speed_grade.rst``)
+     - +0.140 ns
+   * - multiply class after the tree's repair
+     - +0.076 ns
+     - +0.218 ns
+   * - descriptor FIFO class after the tree's repair
+     - +0.160 ns
+     - +0.198 ns
+   * - lane area after synthesis (lane 1)
+     - 192,938 um2
+     - 193,565 um2
+   * - ``signoff run --only lock,design,bench,coverage,mutants``
+     - --
+     - pass: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items
