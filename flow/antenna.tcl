@@ -21,9 +21,26 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # rate control hold_q path read 0.21 ns worse after extraction than on the
 # global routes (0.08 ns without decap), with the same wire lengths.
 repair_timing -setup -setup_margin 0.3 -verbose
+
+# Take out rebuffer chains and repair setup once more
+source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
+if {[remove_rebuffer_chains 4] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.3 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_slew.rpt
+
+# Repair setup and hold once more on the new routes. In T2 of release 1.3 the
+# legalization and rerouting after the first pass left -0.15 ns of setup and
+# -0.03 ns of hold, and a second pass on that database gave +0.12 and +0.09.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.3 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair to 65% of the limit. With 80%, the kit's deck read the worst net

@@ -50,6 +50,13 @@ estimate_parasitics -placement
 
 # Repair setup and hold against the propagated clocks, then legalize
 repair_timing_helper
+
+# Take out rebuffer chains and repair once more
+source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
+if {[remove_rebuffer_chains 4] > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 report_sram_clock_lead
