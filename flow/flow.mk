@@ -73,7 +73,7 @@ views:
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW=slow
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW=fast
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_abstract CORNERS=slow VIEW=abstract
-	for mode in func shift capture; do \
+	for mode in func func-140 shift capture; do \
 		$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$mode CORNERS="slow fast" VIEW=$$mode || exit 1; \
 	done
 	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/karri_cmp.gds
@@ -102,7 +102,7 @@ read-views:
 	done
 	$(READ_RUN) RUN_LOG_NAME_STEM=read_abstract CORNERS=slow READ_STEP=abstract
 	$(READ_RUN) RUN_LOG_NAME_STEM=read_supply CORNERS=slow READ_STEP=supply
-	for mode in func shift capture; do \
+	for mode in func func-140 shift capture; do \
 		$(READ_RUN) RUN_LOG_NAME_STEM=read_$$mode CORNERS="slow fast" READ_STEP=sdc MODE=$$mode || exit 1; \
 	done
 	klayout -zz -rd gds=$(VIEWS)/karri_cmp.gds -r scripts/read_gds.py
@@ -206,16 +206,18 @@ picture-units:
 	mkdir -p $(dir $(PICTURE_UNITS))
 	openroad -python -exit -no_splash -threads 1 flow/picture_units.py $(PICTURE_UNITS_ODB) $(PICTURE_UNITS)
 
-# Worst paths by class on the placed design
+# Worst paths by class on the placed design. REPORT_SDC names a mode's
+# constraints (constraints/func-140.sdc) to read in place of the stage's own.
+REPORT_CONSTRAINTS = $(if $(REPORT_SDC),REPORT_SDC=$(abspath $(REPORT_SDC)))
 report-paths: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl $(REPORT_CONSTRAINTS)
 
 # Worst paths by class on the final database with sign-off's extraction
 REPORT_SPEF_DIR ?= build/signoff/full/parasitics
 report-paths-final:
 	test -f $(REPORT_SPEF_DIR)/slow_1p08V_125C.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths_final \
-		REPORT_STAGE=6_final REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR))
+		REPORT_STAGE=6_final REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR)) $(REPORT_CONSTRAINTS)
 
 # Hold the placed design to the floorplan and scan targets
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

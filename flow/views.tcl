@@ -71,7 +71,7 @@ if {$view eq "abstract"} {
 }
 
 # Write each mode's constraints as they resolve on this database, at both corners
-if {$view in {func shift capture}} {
+if {$view in {func func-140 shift capture}} {
   foreach corner {slow fast} {
     read_spef -corner $corner $views/karri_cmp_$corner.spef
   }
