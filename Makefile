@@ -38,26 +38,39 @@ function:
 early: place-gp
 	signoff run $(CONFIG) -j $(CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Everything from a clean checkout: the flow to GDS, the hand-off views, the
-# whole sign-off with its record, the two extra power workloads, the power
-# table, the own checks, and the clock power, hold cell and port reference
-# reports. The routed database meets timing without an ECO,
-# so the ECO stage (make eco) is not part of it.
+# Everything from a clean checkout: the flow to GDS, the hand-off views and
+# their read-back, the whole sign-off of both grades on the one database with
+# its record, the two extra power workloads of each grade, the power table,
+# the own checks, and the clock power, hold cell and port reference reports.
+# The routed database meets timing without an ECO, so the ECO stage (make eco)
+# is not part of it. The 140 MHz grade's run starts five minutes after the
+# 120 MHz one, so that the two never write runs/signoff.csv at once.
 FINAL = $(RESULTS)
+GRADES = "" -140
 
 signoff: final
 	$(MAKE) views VIEW_SOURCE=$(FINAL)
-	-signoff run $(CONFIG) -j 8 -D final=$(FINAL) --record --out build/signoff/full | tee build/signoff-full.log
-	for workload in workload idle partial; do \
-		signoff run $(CONFIG) -j 4 --only power -D final=$(FINAL) -D workload=test=$$workload \
-			--out build/signoff/power-$$workload; \
+	-( sleep 300; signoff run $(CONFIG) -j 4 -D grade=-140 -D final=$(FINAL) --record --out build/signoff/full-140 \
+		> build/signoff-full-140.log 2>&1 ) & \
+	signoff run $(CONFIG) -j 8 -D final=$(FINAL) --record --out build/signoff/full | tee build/signoff-full.log; \
+	wait
+	for grade in $(GRADES); do \
+		for workload in workload idle partial; do \
+			signoff run $(CONFIG) -j 4 --only power -D grade=$$grade -D final=$(FINAL) -D workload=test=$$workload \
+				--out build/signoff/power$$grade-$$workload || exit 1; \
+		done; \
 	done
 	$(MAKE) views-power VIEW_SOURCE=$(FINAL)
-	$(MAKE) own-checks OWN_DESIGN=$(FINAL)/6_final.odb
+	set -o pipefail; $(MAKE) read-views VIEW_SOURCE=$(FINAL) | tee build/read-views.log; echo $$? > build/read-views.rc
+	$(MAKE) own-checks OWN_DESIGN=$(FINAL)/6_final.odb; echo $$? > build/own-checks.rc
 	set -o pipefail; $(MAKE) clock-power CLOCK_POWER_ODB=$(FINAL)/6_final.odb | tee build/clock-power.log
 	set -o pipefail; $(MAKE) hold-cells HOLD_ODB=$(FINAL)/6_final.odb | tee build/hold-cells.log
 	set -o pipefail; $(MAKE) port-reference REFERENCE_SOURCE=$(FINAL) | tee build/port-reference.log
+	cat build/signoff-full-140.log
+	test "$$(cat build/own-checks.rc)" = 0
+	test "$$(cat build/read-views.rc)" = 0
 	grep -q '^SIGNOFF PASS' build/signoff-full.log
+	grep -q '^SIGNOFF PASS' build/signoff-full-140.log
 
 clean:
 	rm -rf build/*

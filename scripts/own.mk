@@ -5,12 +5,14 @@ OWN_DESIGN ?= $(OWN_RESULTS)/6_final.odb
 OWN_PYTHON ?= /usr/bin/python3
 OWN_OPENROAD = openroad -exit -no_init -no_splash -threads 4
 OWN_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
+CURRENT_DIR ?= build/signoff/full/ir
 
-.PHONY: own-checks scan-sim xprop gate-share power-ratios rail-reach own-faults floorplan-fault rail-fault
+.PHONY: own-checks scan-sim xprop gate-share power-ratios rail-reach own-faults floorplan-fault rail-fault \
+	current-density current-density-fault
 
 own-checks:
 	@status=0; \
-	for target in scan-sim xprop gate-share power-ratios rail-reach; do \
+	for target in scan-sim xprop gate-share power-ratios rail-reach current-density; do \
 		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -50,6 +52,10 @@ own-faults:
 		$(OWN_OPENROAD) scripts/gate_share.tcl
 	! $(OWN_PYTHON) scripts/power_ratios.py --full tests/faults/power_idle_high/workload.json \
 		--idle tests/faults/power_idle_high/idle.json --partial tests/faults/power_idle_high/partial.json
+	! $(OWN_PYTHON) scripts/power_ratios.py --full tests/faults/power_full_high/workload.json \
+		--idle tests/faults/power_full_high/idle.json --partial tests/faults/power_full_high/partial.json \
+		>build/own/faults/power_full_high.log 2>&1
+	grep -q '^FAIL  full: 31.000 mW' build/own/faults/power_full_high.log
 	@echo "every own check failed on its bad input"
 
 # Show the floorplan check failing on a bank that faces away from the channel
@@ -76,3 +82,19 @@ rail-fault:
 	! openroad -python -exit -no_splash -threads 4 scripts/rail_reach.py build/own/faults/halo_grid.odb \
 		>build/own/faults/rail_reach.log 2>&1
 	grep '^FAIL' build/own/faults/rail_reach.log
+
+# DC current density of the grid, from the IR check's currents
+current-density:
+	openroad -python -exit -no_splash -threads 2 scripts/current_density.py --odb $(OWN_DESIGN) \
+		$(CURRENT_DIR)/VDD.current.csv $(CURRENT_DIR)/VSS.current.csv
+
+# Show the current density check failing on one rail segment over its limit
+current-density-fault:
+	mkdir -p build/own/faults
+	CURRENT_GRID_NETLIST=tests/faults/current_grid.v CURRENT_GRID_OUT=build/own/faults/current_grid.odb \
+		$(OWN_OPENROAD) tests/faults/current_grid.tcl >build/own/faults/current_grid.log 2>&1
+	! openroad -python -exit -no_splash -threads 2 scripts/current_density.py --odb build/own/faults/current_grid.odb \
+		VDD=tests/cases/current_density_bad.csv >build/own/faults/current_density.log 2>&1
+	grep '^FAIL\|passed, ' build/own/faults/current_density.log
+	test "$$(grep -c '^FAIL' build/own/faults/current_density.log)" = 1
+	grep -q '^FAIL  VDD Metal1 (30.480, 18.900) to (34.377, 18.900)' build/own/faults/current_density.log

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the idle and partial workloads against the full one"""
+"""Standard-cell power at full load, and of the idle and partial workloads against it"""
 
 import argparse
 import json
 import math
 import sys
 
+FULL_LIMIT_MW = 30.4
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.58
 
@@ -37,7 +38,7 @@ def cell_power(label, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the idle and partial standard-cell power ratios")
+    parser = argparse.ArgumentParser(description="Check the full-load standard-cell power and the idle and partial ratios")
     parser.add_argument("--full", default="build/signoff/power-workload/report.json")
     parser.add_argument("--idle", default="build/signoff/power-idle/report.json")
     parser.add_argument("--partial", default="build/signoff/power-partial/report.json")
@@ -59,6 +60,9 @@ def main():
 
     # Compare each against its limit
     results = []
+    ok = powers["full"] <= FULL_LIMIT_MW
+    results.append(ok)
+    print(f"{'PASS' if ok else 'FAIL'}  full: {powers['full']:.3f} mW (at most {FULL_LIMIT_MW:.1f} mW)")
     for label, limit in (("idle", IDLE_LIMIT), ("partial", PARTIAL_LIMIT)):
         ratio = powers[label] / powers["full"]
         ok = ratio <= limit
