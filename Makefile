@@ -42,9 +42,9 @@ early: place-gp
 # their read-back, the whole sign-off of both grades on the one database with
 # its record, the two extra power workloads of each grade, the power table,
 # the own checks, and the clock power, hold cell and port reference reports.
-# The routed database meets timing without an ECO, so the ECO stage (make eco)
-# is not part of it. The 140 MHz grade's run starts five minutes after the
-# 120 MHz one, so that the two never write runs/signoff.csv at once.
+# The ECO stages (make eco, make eco-port-skew) are not part of it. The
+# 140 MHz grade's run starts five minutes after the 120 MHz one, so that the
+# two never write runs/signoff.csv at once.
 FINAL = $(RESULTS)
 GRADES = "" -140
 

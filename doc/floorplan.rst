@@ -456,6 +456,36 @@ counts the delay cells on macro inputs.
      - 0.96 ns
      - 0.40 ns
 
+Release 1.3 keeps the tree and its rules. The flow builds and repairs it
+against the 140 MHz constraints, and the release 1.3 run (v13) gives these
+figures in the same report.
+
+.. list-table:: Clock figures of the release 1.3 run (v13), final report of the flow
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Core register latency, least, median, most
+     - 2.297, 2.896, 3.274 ns
+     - 0.931, 1.180, 1.448 ns
+   * - Least lead, banks
+     - 1.86 ns
+     - 0.75 ns
+   * - Least lead, line buffers
+     - 0.92 ns
+     - 0.38 ns
+
+No useful skew was added for the faster grade. At 7.143 ns the worst classes
+after the tree captured earlier than they launched (the context loop by
+0.44 ns, the descriptor FIFO by 0.31 ns and the multiply by 0.16 ns at
+slow, ``runs/speed_grade.rst``). In the worst multiply path of the v13
+global route, the start register is a lane's input register, which the
+balance step brings up to the target through 13 delay buffers, while the
+quantizer's L1 registers arrive 0.6 ns earlier. Useful skew on such paths
+was not tried, because it would have to stay within the port skew bar of
+0.5 ns for the input registers, and the logic was made shorter instead.
+
 The figures come from the flow's final report (``flow/final_report.tcl``),
 with each corner's own extraction. On sign-off's extraction release 1.1's
 tree gave a median latency of 3.43 ns at slow, and its flow report led the

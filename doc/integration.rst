@@ -45,8 +45,8 @@ back as described in `Reading the views back`_.
    * - ``karri_cmp_slow.spef``, ``karri_cmp_fast.spef``
      - Parasitics extracted with the kit's rules, with the capacitance
        scaled by 1.12 for maximum RC and 0.88 for minimum RC.
-   * - ``sdc/karri_cmp_func.sdc``, ``sdc/karri_cmp_shift.sdc``,
-       ``sdc/karri_cmp_capture.sdc``
+   * - ``sdc/karri_cmp_func.sdc``, ``sdc/karri_cmp_func-140.sdc``,
+       ``sdc/karri_cmp_shift.sdc``, ``sdc/karri_cmp_capture.sdc``
      - Constraints of each mode as they resolve on the routed database,
        standing alone, with the reason for every exception as a comment.
    * - ``karri_cmp_pins.csv``
@@ -216,7 +216,7 @@ Clocks
      - north edge, 891.84 um
      - the chip's pixel clock, on which the calibration block sends and the
        link receives
-     - 8.333 ns (120 MHz)
+     - 8.333 ns (120 MHz), or 7.143 ns (140 MHz) in the faster grade
      - 40 ns
      - 40 ns
    * - ``ring_clk``
@@ -225,6 +225,27 @@ Clocks
      - 50 ns (20 MHz)
      - 40 ns
      - 40 ns
+
+The block is signed off in two speed grades on the same layout, which
+differ only in the period of ``clk`` in the func mode. Use the constraints
+of the grade that you run (table below). The timing models serve both
+grades, because their arcs do not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` in func
+     - Sign-off configuration
+     - Constraints of the func mode
+   * - 120 MHz
+     - 8.333 ns
+     - ``karri_cmp``
+     - ``constraints/func.sdc``, as a view ``sdc/karri_cmp_func.sdc``
+   * - 140 MHz
+     - 7.143 ns
+     - ``karri_cmp-140`` (``-D grade=-140``)
+     - ``constraints/func-140.sdc``, as a view ``sdc/karri_cmp_func-140.sdc``
 
 The two clocks are asynchronous in every mode, and the block needs no phase
 relation between them. Uncertainty in the block's own constraints is 0.25 ns
@@ -386,7 +407,7 @@ shift together.
    * - func
      - 0
      - 0
-     - 8.333 ns and 50 ns
+     - 8.333 ns (7.143 ns in the 140 MHz grade) and 50 ns
    * - shift
      - 1
      - 1
@@ -474,456 +495,6 @@ core clock's trunk and the first of the bank clock trunk. The mean arrival
 at the core registers is 2.66 ns at slow and 1.11 ns at fast (sign-off,
 v12), against 3.24 and 1.39 ns in release 1.1, and the timing views carry
 it.
-
-Reading the views back`_.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - File
-     - Content
-   * - ``karri_cmp.gds``
-     - Layout, a copy of the flow's final GDS, with the layouts of the
-       standard cells and of the eight SRAM macros merged in and the fill
-       cells placed. It holds no metal density fill.
-   * - ``karri_cmp.lef``
-     - Abstract: outline, signal pins, the TopMetal1 straps as the supply
-       pins, and an obstruction over the whole outline on Metal1 to TopMetal1.
-   * - ``karri_cmp_slow.lib``, ``karri_cmp_fast.lib``
-     - Timing models at slow_1p08V_125C and at fast_1p32V_m40C, each written
-       in a session that loaded only its own corner. The fast model uses the
-       kit's fast_1p32V_m55C views of the SRAMs, the kit's nearest fast
-       corner for them.
-   * - ``karri_cmp.v``
-     - Netlist for timing and simulation, without the fill cells.
-   * - ``karri_cmp_supply.v``
-     - The same netlist with ``VDD`` and ``VSS`` ports and every cell's
-       supply pins connected, for your LVS.
-   * - ``karri_cmp_slow.spef``, ``karri_cmp_fast.spef``
-     - Parasitics extracted with the kit's rules, with the capacitance
-       scaled by 1.12 for maximum RC and 0.88 for minimum RC.
-   * - ``sdc/karri_cmp_func.sdc``, ``sdc/karri_cmp_shift.sdc``,
-       ``sdc/karri_cmp_capture.sdc``
-     - Constraints of each mode as they resolve on the routed database,
-       standing alone, with the reason for every exception as a comment.
-   * - ``karri_cmp_pins.csv``
-     - Every pin with its direction, edge, layer, centre (x, y in um) and
-       place along its edge.
-   * - ``karri_cmp_power.csv``
-     - Power of the three workloads, collected from the sign-off power runs
-       by ``scripts/power_table.py``. It is written only when those runs
-       exist, and ``make views-power`` writes it on its own afterwards.
-
-The constraint files are written by running each mode's constraints in
-``constraints/`` on the database with both corners' parasitics and propagated
-clocks, and writing what the timer holds after every command under the
-comments that stand above that command. Each file's header gives the worst
-slack that the writing session found, so you can see at once whether your own
-reading agrees.
-
-Instantiating the block
------------------------
-
-Place the block so that its north edge faces the data spine: in R0 with the
-spine above the block, or in MX with the spine below it. Both keep lane 0 in
-the west and the stream in the east, as the spine expects. MY and R180 would
-reverse the order of the lanes along the spine.
-
-The abstract blocks every layer from Metal1 to TopMetal1 over the whole
-outline, so your router reaches the signal pins only at the north and west
-edges and crosses the block only on TopMetal2. The east and south edges have
-no pins.
-
-Inside the block nothing is left for you to keep clear. The standard-cell
-rows stop 11.52 um from the east and west edges and 11.34 um from the north
-and south edges. Each SRAM has a halo of 10 um in which the rows are cut, and
-a soft placement blockage keeps the 80 um gap between the two upper banks
-free for wires and buffers. Note that the Metal5 supply straps of the block
-run out to the east and west edges, and the TopMetal1 straps to the north and
-south edges, so keep your own metal on those layers at least the kit's
-spacing away from the outline.
-
-Pins
-----
-
-The north edge carries the pixel lanes, the core clock and the stream in the
-order of the data spine, on Metal2. Each pin is 0.2 um wide and 0.8 um deep.
-The west edge carries the resets, the ring and scan on Metal3, 0.8 um deep
-and 0.2 um wide. The tables give the groups along each edge. The exact
-centre of every pin is in ``karri_cmp_pins.csv``, where the order counts from
-west to east on the north edge and from north to south on the west edge. The
-supply straps follow as rows whose edge is ``area``, counted from west to
-east.
-
-.. list-table:: North edge, west to east
-   :header-rows: 1
-   :widths: 12 48 20 20
-
-   * - Order
-     - Pins
-     - x of the first and last pin (um)
-     - Pitch (um)
-   * - 1 to 21
-     - ``pix0_valid``, ``pix0_sof``, ``pix0_class[2:0]``, ``pix0_data[15:0]``
-     - 31.68 to 431.52
-     - 20
-   * - 22 to 42
-     - the same for lane 1
-     - 471.84 to 871.68
-     - 20
-   * - 43
-     - ``clk``
-     - 891.84
-     - --
-   * - 44 to 64
-     - the same for lane 2
-     - 912.00 to 1,311.84
-     - 20
-   * - 65 to 85
-     - the same for lane 3
-     - 1,352.16 to 1,752.00
-     - 20
-   * - 86 to 152
-     - ``out_valid``, ``out_last``, ``out_data[63:0]``, ``out_ready``
-     - 1,785.12 to 2,183.04
-     - about 6
-
-.. list-table:: West edge, north to south
-   :header-rows: 1
-   :widths: 12 48 20 20
-
-   * - Order
-     - Pins
-     - y of the first and last pin (um)
-     - Pitch (um)
-   * - 1 to 7
-     - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_in``, ``ring_out``,
-       ``scan_en``, ``test_mode``
-     - 814.80 to 689.64
-     - about 21
-   * - 8 to 39
-     - ``scan_in[k]`` and ``scan_out[k]`` in turn, k = 0 to 15
-     - 668.64 to 21.84
-     - about 21
-
-Within a lane the bits of ``pixN_class`` and ``pixN_data`` run from the most
-significant bit in the west to bit 0 in the east, and so do the bits of
-``out_data``.
-
-Supply
-------
-
-The block's supply pins are its TopMetal1 straps: 58 straps, 3.0 um wide, at
-a pitch of 37.8 um between neighbours, alternating ``VSS`` and ``VDD`` from
-``VSS`` at x = 41.34 um in the west to ``VDD`` at x = 2,195.94 um in the
-east. Every strap runs the full height of the block. Connect every strap to
-your TopMetal2 grid, which crosses the block freely, through TopVia2. The
-SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block, so
-the block has one supply pair.
-
-The static IR drop of the block itself, from its TopMetal1 pins down to the
-cells, is given below from sign-off's ``ir`` check (workload activity,
-typical corner). It assumes that every strap is held at the supply along
-its length. The drops of the levels add, so the chip's grid down to the
-straps may drop at most the rest of the specification's 3% per rail.
-
-.. list-table:: Static IR drop
-   :header-rows: 1
-
-   * - Rail
-     - Release 1.0 (%)
-     - Release 1.1 (%)
-     - Left to the chip in 1.1 (%)
-   * - ``VDD``
-     - 0.21
-     - 0.22
-     - 2.78
-   * - ``VSS``
-     - 1.64
-     - 0.16
-     - 2.84
-
-Release 1.0's ``VSS`` figure came from one row, the first above the line
-buffers, whose ``VSS`` rail had lost 20 of its 29 via stacks to the SRAM
-grid's halo, so that 1,120 um of it reached TopMetal1 through one stack.
-Release 1.1 gives the SRAM grid a 5 um halo, and every rail point now lies
-within 67.6 um of Metal1 of a via stack (``doc/floorplan.rst``).
-
-The block holds 2.34 nF of decap between ``VDD`` and ``VSS`` in 70,484
-``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells, placed before detailed
-routing where the grid's analysis found the largest drop. The figure is the
-cells' gate capacitance from the kit's typical SPICE models at 1.2 V, and the
-n-well junctions and the rails come on top. Their leakage is 52 uW at
-typical. Release 1.0 had none. The free row space left is about 284,000 um2
-of fill cells.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Pin
-     - Source at the chip
-     - func
-     - shift
-     - capture
-   * - ``clk``
-     - north edge, 891.84 um
-     - the chip's pixel clock, on which the calibration block sends and the
-       link receives
-     - 8.333 ns (120 MHz)
-     - 40 ns
-     - 40 ns
-   * - ``ring_clk``
-     - west edge, 772.80 um
-     - the host's ring clock
-     - 50 ns (20 MHz)
-     - 40 ns
-     - 40 ns
-
-The two clocks are asynchronous in every mode, and the block needs no phase
-relation between them. Uncertainty in the block's own constraints is 0.25 ns
-for setup and 0.05 ns for hold.
-
-The port budgets of the specification count from the mean arrival of the
-clock at the block's registers, not from the clock pin. An input delay of
-3.75 ns on ``pix*`` means that the pixel must be at the pin no later than
-3.75 ns after the clock edge has reached the block's registers on average,
-and the hold budget of 0 ns means that it may change at that moment. The
-same holds for the outputs and for ``ring_clk``. The insertion delay from the
-pin to that mean arrival is in the table. Balance your tree so that ``clk``
-reaches the block's registers together with the registers of the
-calibration block and the link, that is, drive the block's ``clk`` pin
-earlier than your own leaf pins by the insertion delay.
-
-.. list-table:: Insertion delay, pin to the mean arrival at the registers
-   :header-rows: 1
-
-   * - Clock
-     - slow (ns)
-     - fast (ns)
-   * - ``clk``
-     - 3.07
-     - 1.27
-   * - ``ring_clk``
-     - 1.31
-     - 0.57
-
-Because the registers see the clock that much later than the pin, the
-timing models ask for hold times well after the ``clk`` edge at the pin and
-allow setup times below zero. On the pixel inputs the slow model asks for
-1.5 to 2.5 ns of hold and allows setup times of -2.1 to -0.7 ns, and
-``out_ready`` needs 2.4 ns of hold. At the fast corner the pixel hold times
-are 0.7 to 1.1 ns.
-
-The timing models already hold the insertion delay. Each input's setup and
-hold arc and each output's clock-to-output arc counts from the edge at the
-clock pin, so a top level that reads the Liberty view needs no latency of its
-own for the block. The models carry no on-chip variation and no clock
-uncertainty, so apply your own at the top level. The setup and hold arcs are
-single values, and the clock-to-output arcs are tables over the output load.
-
-Resets
-------
-
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low, asserted asynchronously, and released through a two-flop
-synchronizer in their own domain. They need no order between them for the
-block's sake, but the ring answers every access with status 3 (core in
-reset) while it sees the core in reset, so release ``rst_n`` first, or both
-together, and then bring up the ring.
-
-* After ``rst_n`` rises, the core leaves reset at the second rising edge of
-  ``clk`` and acts from the third. Pixels before that are ignored, and
-  ``out_valid`` stays low. Every lane comes back disabled, so the host must
-  write ``CTRL`` before any pixel is coded.
-* After ``ring_rst_n`` rises, the ring node leaves reset at the second rising
-  edge of ``ring_clk`` and samples ``ring_in`` from the third. It then arms
-  after 64 consecutive low samples of ``ring_in``, and keeps ``ring_out`` low
-  until then. With both instances in one ring, the host must keep its ring
-  output low for at least 71 ``ring_clk`` cycles after it releases the ring
-  resets, which is 70 plus one for the node ahead of the last.
-
-A reset of one domain alone is allowed in operation.
-
-* A core reset alone clears the lanes, the banks, the output FIFO and every
-  configuration register. A packet that is on the stream is cut: ``out_valid``
-  falls without a transfer, and the link must drop the partial packet. The
-  ring keeps running, frames for the other instance pass unchanged, and an
-  access to this instance is answered with status 3 and never executed, even
-  after the reset.
-* A ring reset alone clears only the ring node's frame logic. ``ring_out`` is
-  low and ``ring_in`` is ignored meanwhile, and the core keeps coding and
-  sending. An access that this node had already issued still completes in the
-  core, but the frame that carried it is cut, so its status is lost. Read the
-  register back to learn whether a write took effect. Note that a ring reset
-  of the first instance also cuts every frame on its way to the second.
-
-In test mode (``test_mode`` high) each reset follows its pin directly,
-without the synchronizer.
-
-Register ring
--------------
-
-Connect the host's ring output to ``ring_in`` of the first instance, its
-``ring_out`` to ``ring_in`` of the second, and the second's ``ring_out`` back
-to the host. Each node delays the line by one ``ring_clk`` cycle and
-decrements the hop count, and the node that receives a hop count of 0
-executes the access. The host therefore sends hop count 0 for the first
-instance and 1 for the second, and gets the frame back two cycles later with
-the hop count lowered by two. The frame format is in the Karri-CMP
-specification, section Register ring.
-
-The link between the two instances runs from one register to one register
-on ``ring_clk``. All figures in the table count from the ``ring_clk`` edge at
-the block's pin. The clock-to-output and the input requirements come from the
-timing models, and the earliest change of ``ring_out`` from the routed
-database, because the model holds only the latest.
-
-Setup is easy: at the slow corner the link needs 2.95 ns plus 1.17 ns of the
-50 ns period, before your wire and skew. Hold sets the limit. The second
-instance's ``ring_in`` must not change until 0.52 ns (slow) or 0.23 ns (fast)
-after ``ring_clk`` reaches its pin, and the first instance's ``ring_out``
-changes 2.70 ns (slow) or 1.07 ns (fast) after ``ring_clk`` reaches its own
-pin. So ``ring_clk`` may reach the second instance's pin later than the
-first's by at most 2.17 ns at slow and 0.84 ns at fast, less your own hold
-uncertainty and on-chip variation. Route ``ring_clk`` to both instances from
-one point, or run it against the direction of the ring data, so that the
-second instance sees it first.
-
-.. list-table:: Ring link between the two instances
-   :header-rows: 1
-
-   * - Figure
-     - slow (ns)
-     - fast (ns)
-   * - ``ring_out`` clock to output, latest, at 20 fF
-     - 2.95
-     - 1.17
-   * - ``ring_out`` clock to output, earliest
-     - 2.70
-     - 1.07
-   * - ``ring_in`` setup requirement
-     - 1.17
-     - 0.40
-   * - ``ring_in`` hold requirement
-     - 0.52
-     - 0.23
-
-Scan
-----
-
-Every flop of the block is a scan flop on one of 16 chains. A chain stays in
-one clock domain, so no chain needs a lockup latch, and the two domains can
-shift together.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flops in each
-   * - ``scan_in[0]`` to ``scan_in[14]``, out on the same index of
-       ``scan_out``
-     - ``clk``
-     - 439 or 440 (15 chains, 6,593 flops)
-   * - ``scan_in[15]`` to ``scan_out[15]``
-     - ``ring_clk``
-     - 78
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``scan_en``
-     - ``test_mode``
-     - Clocks
-   * - func
-     - 0
-     - 0
-     - 8.333 ns and 50 ns
-   * - shift
-     - 1
-     - 1
-     - 40 ns on both
-   * - capture
-     - 0
-     - 1
-     - 40 ns on both
-
-``scan_en`` selects the scan input of every flop and is also the test enable
-of every clock gate, so every gate is open while you shift. ``test_mode``
-makes each reset follow its pin. Tie both low in the mission mode. The scan
-ports are budgeted at a fifth of their clock's period on each side of the
-block (8 ns at 40 ns), and ``scan_out`` is timed with a load of 20 fF. The
-chain lengths above are those of the routed database, and ``make
-read-views`` prints them from the netlist view.
-
-The SRAM macros have no BIST access from outside. Their BIST inputs are tied
-off inside the block and ``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM
-datasheet requires, so the block has no BIST port for you to connect.
-
-Timing at the top level
------------------------
-
-Read ``karri_cmp.lef`` and the Liberty view of each corner, and time the
-block as one cell. The timing models hold the functional mode. For the test
-modes, and for a flat check across the boundary, read ``karri_cmp.v`` with
-the SPEF of the corner and the mode's SDC from ``build/views/sdc/``, which
-need no file of the project. The port budgets that the block's sign-off assumes
-are in the Karri-CMP specification, section Interface timing and electrical
-assumptions, with the drivers and loads.
-
-Power
------
-
-The table gives the power of the three workloads at the typical corner, from
-one ``signoff run --only power`` of each workload on the release 1.1 routed
-database (v11), which ``make views-power`` collects into
-``karri_cmp_power.csv``. The Karri-CMP specification, section Power
-workloads, defines each workload and the window over which its activity is
-averaged: the whole run for full and partial load, and the 16,000-cycle idle
-spell alone for idle. Standard-cell power is the total less the macros. The
-macros' power, and therefore the totals, rest on the typical Liberty model
-of the SRAMs and are estimates. The ratios are the specification's targets,
-taken on standard-cell power.
-
-.. list-table:: Power of the three workloads, release 1.1 (make signoff v11)
-   :header-rows: 1
-
-   * - Workload
-     - Total (mW, estimate)
-     - Macros (mW, estimate)
-     - Standard cells (mW)
-     - Share of full load
-     - Limit
-   * - full load (``+test=workload``)
-     - 56.84
-     - 14.60
-     - 42.238
-     - 100%
-     - --
-   * - idle (``+test=idle``)
-     - 2.98
-     - 0.00
-     - 2.983
-     - 7.1%
-     - 15%, met
-   * - partial load, lanes 0 and 1 (``+test=partial``)
-     - 29.30
-     - 6.75
-     - 22.551
-     - 53.4%
-     - 58%, met
-
-Release 1.0 gave 42.18, 6.28 and 22.51 mW of standard-cell power (idle
-14.9%), with idle averaged over a run that ended with four rows at full rate
-on every lane and the drain of the stream. On the release 1.0 database the
-idle spell alone gives 2.944 mW (7.0%). The decap cells add their leakage,
-52 uW at typical, to every workload.
 
 Reading the views back
 ----------------------
@@ -1037,9 +608,12 @@ sign-off does both.
 Open items
 ----------
 
-None. The views of release 1.2 come from the v12 routed database (``make
-signoff`` on a fresh clone of commit f932d6e), whose whole sign-off run gave
-SIGNOFF PASS. The power section gives v12's figures. The readings of the
+The 140 MHz grade is not signed off yet. Release 1.3's database (v13) missed
+the port skew in both grades (0.564 ns against 0.5 at slow), so the views to
+integrate stay those of release 1.2, whose timing views also hold for the
+140 MHz grade's constraints only once a 1.3 database passes. The views of
+release 1.2 come from the v12 routed database (``make signoff`` on a fresh
+clone of commit f932d6e), whose whole sign-off run gave SIGNOFF PASS. The power section gives v12's figures. The readings of the
 views back (``make read-views``), the supply and pin figures and the decap
 and IR tables elsewhere in this guide were taken on release 1.1's v11
 database and were not repeated on v12. The outline, pins, macros, grid and

@@ -190,6 +190,12 @@ cycle after the lane's FIFO holds it. The lane part is fixed by its pipeline.
 The merger part grows while other lanes' packets are being sent or the output
 FIFO is full.
 
+The latencies in cycles are the same in the 140 MHz grade, which changes only
+the clock period. Release 1.3 restructured logic inside the predictor's L4
+stage and the descriptor FIFO's fill without moving a register, so the table
+holds for both grades. It was not measured again for release 1.3. In ns, edge 10 is 83.3 ns after edge 0 at 120 MHz
+and 71.4 ns at 140 MHz.
+
 Output FIFO
 ~~~~~~~~~~~
 

@@ -10,7 +10,10 @@ valid/ready stream. The optical link behind the block takes about a quarter of
 the input rate, so a rate loop moves the quantizer step row by row.
 
 The block is one flat level, ``karri_cmp``, on IHP SG13G2, with eight
-two-port SRAM macros and no hardened partitions. The RTL is bit-exact with the
+two-port SRAM macros and no hardened partitions. One routed database is
+signed off in two speed grades: the 120 MHz grade, which the rest of this
+specification describes, and a 140 MHz grade for a faster readout (section
+Clocks, resets and modes). The RTL is bit-exact with the
 reference model in ``model/`` for every legal value of the sizing parameter
 ``CONTEXTS`` (8 to 24). The plan was about 32,000 standard cells at 16
 contexts. The block is built with ``CONTEXTS`` = 8, the smallest legal value,
@@ -215,6 +218,17 @@ Clocks, resets and modes
      - 50 ns (20 MHz)
      - 40 ns
      - 40 ns
+
+The 140 MHz grade runs ``clk`` at 7.143 ns in the func mode and changes
+nothing else: ``ring_clk``, the test modes, the uncertainties, the on-chip
+variation, the corners and the port budgets in ns are those of the table
+and the sections below. The sign-off configuration ``karri_cmp`` times the
+120 MHz grade and its variant ``karri_cmp-140`` the 140 MHz grade, on the
+same routed database and with the same limits. The crossing bounds of the
+register ring are one functional core period, 8.333 ns in the 120 MHz
+grade and the test modes and 7.143 ns in the 140 MHz grade. Throughput and
+latency in cycles are the same in both grades, so the 140 MHz grade takes
+560 Mpixel/s.
 
 The two clocks are asynchronous in every mode. Clock uncertainty is 0.25 ns
 for setup and 0.05 ns for hold in every mode. Timing is signed off at
@@ -757,7 +771,9 @@ Power workloads
 Power is taken from sign-off's power check on the routed database, in the
 func mode at the check's default corner, the typical one (typ_1p20V_25C). The activity
 comes from one testbench run on the final netlist, with ``clk`` at 8.333 ns
-and ``ring_clk`` at 50 ns, averaged over the run's power window. Glitches are
+and ``ring_clk`` at 50 ns, averaged over the run's power window. The power
+targets hold at 120 MHz. The 140 MHz grade's three workloads are given for
+information, from the same runs with ``clk`` at 7.143 ns. Glitches are
 not counted. Standard-cell power is that total less the power of the eight
 SRAM macros. Both ratios compare standard-cell power with that of the full
 load: idle must be at most 15% of it, and partial load at most 58%.

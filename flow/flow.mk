@@ -11,7 +11,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/base
 STAMPS = /usr/bin/python3 flow/stamps.py
 
-.PHONY: clock-power hold-cells port-reference ir-grid gds-hash synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare slew-compare picture picture-units report-paths report-paths-final check-floorplan clean-flow decap-cap
+.PHONY: eco-port-skew clock-power hold-cells port-reference ir-grid gds-hash synth constraints outline floorplan place-gp place cts route final eco views views-power read-views rc-compare slew-compare picture picture-units report-paths report-paths-final check-floorplan clean-flow decap-cap
 
 synth:
 	$(STAMPS) restore $(WORK)
@@ -59,6 +59,21 @@ eco: final
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(abspath $(ECO_RESULTS))
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Port register ECO on the routed database: a chain of small buffers ahead
+# of the clock pin of each port register more than 0.45 ns before the
+# registers' mean arrival at slow, routed in place, then the final report
+# and GDS of the ECO's own flow variant. ECO_REROUTE may name a file of nets
+# whose wires are taken off and routed again too. Not part of make signoff:
+# on the v13 database its detailed routing stops with DRT-1010
+# (runs/speed_grade.rst).
+PORT_ECO_VARIANT ?= port_eco
+PORT_ECO_RESULTS = $(WORK)/results/ihp-sg13g2/karri_cmp/$(PORT_ECO_VARIANT)
+eco-port-skew: final
+	mkdir -p $(PORT_ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_skew.tcl RUN_LOG_NAME_STEM=eco_port_skew CORNERS=slow \
+		ECO_RESULTS=$(abspath $(PORT_ECO_RESULTS)) $(if $(ECO_REROUTE),ECO_REROUTE=$(abspath $(ECO_REROUTE)))
+	$(ORFS) FLOW_VARIANT=$(PORT_ECO_VARIANT) do-6_report do-gds
 
 # Hand-off views: each corner's timing model and parasitics in a session of its own,
 # then the abstract and netlists, then each mode's constraints on both corners

@@ -109,3 +109,37 @@ worst, not how far the deck's reading of the worst lay from the flow's. The
 closing guide of the sign-off command expects ratios up to 220 from this
 stricter deck on a block. A repair driven by the deck's own reading (a diode
 on each gate that it lists over 180, then routing again) was not tried.
+
+Release 1.3
+-----------
+
+The sign-off command's notes for this kit say that a cumulative ratio of up
+to 220 may stand in this stricter reading, so the aim of 90% of the limit is
+withdrawn. The probe ran once on the v13 GDS (``6_final.gds`` of the
+``make signoff`` at commit 6286557, the database whose sign-off is described
+in ``runs/speed_grade.rst``), with the strict deck generated as above and
+the Ant.b limit multiplied by 0.9, so that it lists every gate polygon at
+180 or more with its ratios (``-rd threads=4``, 26 minutes, 3.1 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Worst cumulative ratio, no diode
+     - Gate polygons over 220
+     - Over 200
+     - Over 180
+   * - v12 (release 1.2)
+     - 201.4
+     - 0
+     - 4 (two cells)
+     - 56
+   * - v13 (release 1.3 run)
+     - 200.3
+     - 0
+     - 4 (two cells, at x = 106.2 um and x = 1,629.5 um)
+     - 30
+
+No gate in the v13 GDS goes over 220, so the layout meets the reading that
+the notes allow. The run with the kit's limit of 200 alone was not made
+again. The items over 200 are the ones that run would list.

@@ -140,9 +140,67 @@ On the solver's unchanged output for both nets of the small grid, the check
 passes with 16 passed and 0 failed. Its worst item is a ``VSS`` rail segment
 at 27% of its limit. The fault target fails on that input, as it should.
 
-Results
--------
+Results on the v13 database
+---------------------------
 
-No run on the block's database has been made yet. This section takes the
-command line, the check's ``PASS`` and ``FAIL`` lines and its table of worst
-items when one is made.
+The first run on a real grid, the v13 database with the currents of its
+whole 120 MHz sign-off run, failed in three ways that the small grid had not
+shown:
+
+.. code-block:: text
+
+   FAIL  VDD Metal1 (19.390, 1171.800) to (19.630, 1172.300): the segment is neither horizontal nor vertical
+   FAIL  VDD: 194607 more items, not listed
+   FAIL  VSS Metal1 (41.455, 652.712) to (41.455, 653.940): 0.160 um wide, for which the specification gives no figure
+   FAIL  VDD Via4 (83.075, 960.167) to (79.140, 961.720): no Via4 array of VDD at either end
+
+The slanted segments are the solver's links from a cell's supply pin to its
+rail, not drawn lines. The check now holds each one's whole current to the
+specification's current for a line of the layer's narrowest width (0.36 mA
+on Metal1, 0.6 mA on Metal2 to Metal5), and fails where the specification
+gives no such figure (TopMetal1 and TopMetal2). The 0.160 um Metal1 was the
+narrowest width itself, read a rounding step below it, so the width now
+counts within 0.5 nm. The four Via4 segments end a few um off the Via4
+arrays of an SRAM's grid, so a via segment with no array at either end now
+takes the nearest array of its layer within 10 um, and fails beyond that.
+The fault test still fails on its planted segment alone. The second run
+(``openroad -python scripts/current_density.py --odb 6_final.odb
+VDD.current.csv VSS.current.csv`` on the v13 files, about five minutes)
+passed:
+
+.. code-block:: text
+
+   VDD: 655994 segments from .../ir/VDD.current.csv, 0.1475 mA at most
+   PASS  VDD Metal1: 620008 items, worst 19% of the limit
+   PASS  VDD Metal5: 5265 items, worst 14% of the limit
+   PASS  VDD Via4: 6053 items, worst 5% of the limit
+   PASS  VSS Metal1: 725166 items, worst 20% of the limit
+   PASS  VSS Metal5: 5261 items, worst 12% of the limit
+   18 passed, 0 failed
+
+.. list-table:: Worst item of each kind, v13
+   :header-rows: 1
+
+   * - Item
+     - Current (mA)
+     - Limit
+     - Share
+   * - ``VDD`` Metal1 pin link at (533.6, 589.3)
+     - 0.0679
+     - 0.36 mA
+     - 19%
+   * - ``VDD`` Metal5 pin link at (305.9, 881.7)
+     - 0.0844
+     - 0.6 mA
+     - 14%
+   * - ``VDD`` Metal4 strap 4.42 um wide at (153.8, 881.0)
+     - 0.1139
+     - 2 mA/um
+     - 1%
+
+The largest current in any segment is 0.1475 mA, below the smallest fixed
+figure of the specification (0.36 mA for a Metal1 line of 0.16 to 0.36 um),
+so the block's grid stays within the limits with a margin of more than two.
+The figures hold at 105 C, as the note says. The currents come from the
+``ir`` check's analysis at the typical corner, the sign-off configuration's
+default for power, not at the slow corner.

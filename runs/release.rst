@@ -472,3 +472,17 @@ What changed from 1.1
 
 The RTL, the outline, the pins, the macro placement and the function are
 those of 1.1.
+
+Release 1.3, not released
+-------------------------
+
+Release 1.3 (the 140 MHz grade) is not released. Its ``make signoff`` at
+commit 6286557 (v13) gave SIGNOFF FAIL for both grades on one item, the
+port skew at slow (0.564 ns against 0.5, three of lane 0's input registers),
+and the port register ECO did not route (``runs/speed_grade.rst``). No
+release run was made and no tag ``v1.3`` exists. ``runs/signoff.csv`` keeps
+release 1.2's figures, since a failing run is no baseline for the record.
+
+The earlier tags were recreated in this checkout, which did not carry them,
+as annotated tags on the release commits that this record names: ``v1.0`` on
+a1e0480, ``v1.1`` on cc31f36 and ``v1.2`` on c68dfda.

@@ -497,3 +497,82 @@ table explain the runs that decided something.
      - --
      - 20 items at the limit of 200 (two cells, worst 201.4); 56 gate polygons over 180
      - --
+   * - T1: the flow at 7.143 ns, release 1.2 RTL (speed grade record)
+     - 83f63cf's constraints on 1bafa09
+     - global route
+     - -0.11 (-0.192 after the tree, one endpoint behind 25 rebuffer cells)
+     - not recorded after the repair
+     - +0.09
+     - 0
+     - --
+     - 1,644,015 um2, 55%
+   * - T1 tree database with the rebuffer chain removed and repaired once
+       more (speed grade record)
+     - 83f63cf's constraints on 1bafa09
+     - tree, placement estimate, scratch session
+     - +0.15
+     - 0
+     - +0.10
+     - --
+     - --
+     - not recorded
+   * - T2: predictor and fill compares side by side (speed grade record)
+     - 422b4f0
+     - global route
+     - -0.15 (+0.140 after the tree)
+     - -0.23
+     - -0.03
+     - 0
+     - --
+     - 1,644,269 um2, 55%
+   * - T2 global route database with a second setup and hold repair (speed
+       grade record)
+     - 422b4f0
+     - global route, scratch session
+     - +0.12
+     - 0
+     - +0.09
+     - not read
+     - --
+     - not recorded
+   * - Rebuild of v12 at commit c68dfda for the measurement at 7.143 ns
+       (speed grade record)
+     - c68dfda
+     - detailed route, stopped in its fourth antenna round
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - v13: make signoff from a fresh clone, release 1.3 attempt (speed grade
+       record)
+     - 6286557
+     - detailed route, fill, final report; both whole sign-off runs, SIGNOFF
+       FAIL on the port skew (0.564 ns, three lane 0 input registers)
+     - +0.251 at 7.143 ns (extracted), +0.251 at sign-off (140 MHz), +1.441
+       (120 MHz)
+     - 0
+     - +0.052 (extracted, fast), +0.061 at sign-off
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - 1,655,920 um2, 56%
+   * - Port register ECO on the v13 database, two attempts (speed grade
+       record)
+     - eco_port_skew.tcl, uncommitted versions
+     - in-place detailed route, stopped with DRT-1010 (34 nets, then 10 more)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - C: stricter antenna reading of the v13 GDS (stricter antenna record)
+     - 6286557
+     - no flow stage; KLayout on the v13 GDS
+     - --
+     - --
+     - --
+     - --
+     - 4 gate polygons over 200 (worst 200.3), none over 220, 30 over 180
+     - --

@@ -28,6 +28,7 @@ VIA_LIMITS = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4
 
 BIN_UM = 10.0
 EPSILON_UM = 0.0005
+VIA_REACH_UM = 10.0
 
 
 def bins(x0, y0, x1, y1):
@@ -91,6 +92,19 @@ class Geometry:
                 (x0, y0, x1, y1), cuts = self.vias[name][index]
                 if x0 - EPSILON_UM <= x <= x1 + EPSILON_UM and y0 - EPSILON_UM <= y <= y1 + EPSILON_UM:
                     return index, cuts
+
+        # Take the nearest array within the reach, since the solver places the
+        # nodes of a macro's grid a few um off its vias
+        nearest = None
+        for x, y in points:
+            for key in bins(x - VIA_REACH_UM, y - VIA_REACH_UM, x + VIA_REACH_UM, y + VIA_REACH_UM):
+                for index in self.via_bins[name].get(key, []):
+                    (x0, y0, x1, y1), cuts = self.vias[name][index]
+                    distance = math.hypot(max(x0 - x, 0.0, x - x1), max(y0 - y, 0.0, y - y1))
+                    if distance <= VIA_REACH_UM and (nearest is None or distance < nearest[0]):
+                        nearest = (distance, index, cuts)
+        if nearest:
+            return nearest[1], nearest[2]
         return None, 0
 
     def width(self, layer, x0, y0, x1, y1):
@@ -151,7 +165,7 @@ def line_limit(layer, width):
     narrowest, narrow_bound, narrow_ma, ma_per_um = LINE_LIMITS[layer]
     if width > narrow_bound:
         return ma_per_um
-    if width >= narrowest:
+    if width >= narrowest - EPSILON_UM:
         return narrow_ma / width
     return None
 
@@ -172,7 +186,14 @@ def judge(net, segments, geometry, tech):
             if layer0 not in LINE_LIMITS:
                 failures.append(f"{net} {layer0} {place}: the specification gives no figure for {layer0}")
             elif (x0 == x1) == (y0 == y1):
-                failures.append(f"{net} {layer0} {place}: the segment is neither horizontal nor vertical")
+                # A slanted segment is the solver's link from a cell's supply pin to its rail, not a
+                # drawn line, so its whole current is held to a line of the layer's narrowest width
+                narrow_ma = LINE_LIMITS[layer0][2]
+                if narrow_ma <= 0.0:
+                    failures.append(f"{net} {layer0} {place}: a slanted segment, and the specification "
+                                    f"gives no current for a narrow {layer0} line")
+                    continue
+                results[layer0].append((current / narrow_ma, current, "pin link", current, narrow_ma, place))
             else:
                 width = geometry.width(layer0, x0, y0, x1, y1)
                 if not 0 < width < math.inf:
