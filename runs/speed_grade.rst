@@ -290,13 +290,19 @@ the 120 MHz run passed, DRC and LVS among them.
      - 0.564 ns, over 0.5
    * - clock slew at typical
      - 106.6 ps
-     - --
+     - 106.6 ps
    * - IR drop
      - 0.16% (1.92 mV)
-     - --
-   * - clock network power
+     - 0.19%
+   * - full-load power in all, SRAMs, standard cells
+     - 43.758, 14.599, 29.160 mW
+     - 50.745, 16.855, 33.889 mW
+   * - clock network power at full load
      - 9.828 mW
-     - --
+     - 11.426 mW
+   * - verdict
+     - SIGNOFF FAIL, 29 passed, clocks failed
+     - SIGNOFF FAIL, 29 passed, clocks failed
    * - logic cells, synthesized cells, placed cells
      - 38,064, 40,587, 49,474
      - --
@@ -304,9 +310,10 @@ the 120 MHz run passed, DRC and LVS among them.
      - 823,237 um2, 55.9%
      - --
 
-The 140 MHz run's other figures were not read into this record. Its slack,
-electrical, corner and parasitics checks passed, and so did every check that
-had ended when the record was written.
+Every other check of the 140 MHz run passed as well. Its power is that of
+the full workload with ``clk`` at 7.143 ns, and is given for information.
+The idle and partial workloads of both grades were not read into this
+record.
 
 Full-load standard-cell power at 120 MHz is 29.160 mW (43.758 mW in all,
 14.599 mW in the SRAMs), summed from the power check's instance table of the
@@ -340,7 +347,13 @@ batch at a time and the full list is not known. The ECO was stopped there,
 and ``make signoff`` does not run it. No database of release 1.3 is signed
 off, and release 1.2 stays the signed-off release.
 
-What the next attempt can do: route the ECO's nets in a scratch session from
-the DEF, as the sign-off command's notes describe for held wiring, or give
-lane 0's input registers their delay in the flow, where the clock balance
-step already delays port branches, and run the flow again.
+On sign-off's slow extraction the three registers hang on ``clkbuf_r_1160``
+(``sg13g2_buf_2``) behind one delay cell below ``clkbuf_r_1166``, which
+itself follows four delay cells, while their neighbours below
+``clkbuf_r_1166_split`` have up to 12. The flow's final report put the
+earliest register at 2.297 ns and the estimate after global routing at
+2.559 ns, so at sign-off these registers lay 0.11 and 0.37 ns before the
+earliest register that those two readings of the flow saw. What the next attempt can do: route the ECO's nets in a
+scratch session from the DEF, as the sign-off command's notes describe for
+held wiring, or hold the port registers to a tighter band (0.3 ns) in the
+clock balance step after global routing, and run the flow again.

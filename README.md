@@ -60,14 +60,13 @@ release and `make signoff` at this commit does not give SIGNOFF PASS.
 | Setup at slow_1p08V_125C with 5% OCV | +1.441 ns (lane 3's multiply; release 1.2: +0.585) | +0.251 ns (the same path) |
 | Hold in every mode at slow, typical and fast | +0.061 ns (shift, fast) | +0.061 ns (func, fast) |
 | Port registers within 0.5 ns of the mean arrival | **0.564 ns, not met** (lane 0's `unit_enable`, `input_stage.sof` and `input_stage.valid`, 3 of 211) | the same registers, not met |
-| Full-load standard-cell power at 120 MHz at most 30.4 mW | 29.160 mW (43.758 mW in all less 14.599 mW in the SRAMs; clock network 9.828 mW) | not a target |
-| Clock slew, electrical limits, IR, DRC, LVS | 106.6 ps at typical; pass; 0.16%; pass; pass | electrical limits pass |
-| Verdict of the whole run | SIGNOFF FAIL (29 passed, clocks failed) | SIGNOFF FAIL (clocks failed) |
+| Full-load standard-cell power at 120 MHz at most 30.4 mW | 29.160 mW (43.758 mW in all less 14.599 mW in the SRAMs; clock network 9.828 mW) | at 140 MHz, for information: 33.889 mW (50.745 mW in all) |
+| Clock slew, electrical limits, IR, DRC, LVS | 106.6 ps at typical; pass; 0.16%; pass; pass | 106.6 ps; pass; 0.19%; pass; pass |
+| Verdict of the whole run | SIGNOFF FAIL (29 passed, clocks failed) | SIGNOFF FAIL (29 passed, clocks failed) |
 
 Every figure in this table is from the v13 whole runs of that `make
-signoff` (`runs/speed_grade.rst`). The idle and partial workloads and the
-three workloads at 140 MHz were still running when this was written and are
-not given. The stricter antenna reading of the v13 GDS gives a worst
+signoff` (`runs/speed_grade.rst`). The idle and partial workloads of both
+grades are not given. The stricter antenna reading of the v13 GDS gives a worst
 cumulative ratio of 200.3 on a net without a diode, four gate polygons over
 200 and none over 220, which the sign-off command's notes for this kit
 allow (`runs/antenna_strict.rst`). The new check of the grid's DC current
@@ -152,7 +151,8 @@ It runs the reference model's tests (pytest), the sign-off command on the RTL
 and its bench (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 through global placement, `signoff run --early` on the placed database and
 the project's floorplan and scan check. `.ci/run` on a fresh clone of commit
-2777509 with an empty HOME passed in 13.8 minutes on this machine.
+ba2b2cf with an empty HOME passed in 21 minutes on this machine, beside the
+release 1.3 run.
 
     make signoff
 
