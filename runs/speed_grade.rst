@@ -312,8 +312,37 @@ the 120 MHz run passed, DRC and LVS among them.
 
 Every other check of the 140 MHz run passed as well. Its power is that of
 the full workload with ``clk`` at 7.143 ns, and is given for information.
-The idle and partial workloads of both grades were not read into this
-record.
+
+The three workloads came from the ``--only power`` runs of ``make signoff``
+on the same database (typical corner, standard cells are the total less the
+SRAMs):
+
+.. list-table:: Power of the three workloads, v13
+   :header-rows: 1
+
+   * - Workload
+     - 120 MHz, standard cells (mW)
+     - Share of full load
+     - 140 MHz, standard cells (mW)
+     - Share of full load
+   * - full load
+     - 29.160 (limit 30.4)
+     - 100%
+     - 33.889
+     - 100%
+   * - idle
+     - 1.338
+     - 4.6% (limit 15%)
+     - 1.545
+     - 4.6%
+   * - partial load
+     - 15.285
+     - 52.4% (limit 58%)
+     - 17.727
+     - 52.3%
+
+Release 1.2 gave 28.977, 1.270 and 15.201 mW at 120 MHz. The power targets
+at 120 MHz are met on v13, although the database is not signed off.
 
 Full-load standard-cell power at 120 MHz is 29.160 mW (43.758 mW in all,
 14.599 mW in the SRAMs), summed from the power check's instance table of the
@@ -346,6 +375,12 @@ and ``g_lane[0].bank_inst.wr_addr[4]``, so the router reports the fault a
 batch at a time and the full list is not known. The ECO was stopped there,
 and ``make signoff`` does not run it. No database of release 1.3 is signed
 off, and release 1.2 stays the signed-off release.
+
+A third probe read the database from the DEF instead of the ``.odb``, as
+the sign-off command's notes suggest for held wiring. It measured a mean
+arrival of 2.372 ns and no early register on its own extraction, which
+does not agree with sign-off's, and its router stopped on loading the guides
+(DRT-0626). It was not pursued.
 
 On sign-off's slow extraction the three registers hang on ``clkbuf_r_1160``
 (``sg13g2_buf_2``) behind one delay cell below ``clkbuf_r_1166``, which

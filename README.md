@@ -65,8 +65,10 @@ release and `make signoff` at this commit does not give SIGNOFF PASS.
 | Verdict of the whole run | SIGNOFF FAIL (29 passed, clocks failed) | SIGNOFF FAIL (29 passed, clocks failed) |
 
 Every figure in this table is from the v13 whole runs of that `make
-signoff` (`runs/speed_grade.rst`). The idle and partial workloads of both
-grades are not given. The stricter antenna reading of the v13 GDS gives a worst
+signoff` (`runs/speed_grade.rst`). Idle and partial load at 120 MHz are
+1.338 mW (4.6%) and 15.285 mW (52.4%) of standard-cell power, within 15%
+and 58%, and at 140 MHz the three workloads give 33.889, 1.545 and 17.727
+mW. The stricter antenna reading of the v13 GDS gives a worst
 cumulative ratio of 200.3 on a net without a diode, four gate polygons over
 200 and none over 220, which the sign-off command's notes for this kit
 allow (`runs/antenna_strict.rst`). The new check of the grid's DC current
