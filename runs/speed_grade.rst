@@ -344,6 +344,20 @@ SRAMs):
 Release 1.2 gave 28.977, 1.270 and 15.201 mW at 120 MHz. The power targets
 at 120 MHz are met on v13, although the database is not signed off.
 
+The rest of ``make signoff`` on v13 gave these results. ``make read-views``
+read every view back with status 0: 49,482 instances with 8 macros and 191
+ports, 249 pin table rows against 249 LEF pin shapes, the supply netlist
+with no pin open, the timing models within 0.087 ns (slow) and 0.036 ns
+(fast) of the database, and each mode's constraints, the func-140 mode's
+among them (setup 0.251 ns at slow), equal to the writing session's slack.
+The own checks passed except the current density check, whose version at
+6286557 failed on the slanted solver links (511,047 items) before its
+fixes in ``runs/current_density.rst``. The scan shift passed 17 of 17, the
+four-state reset check 5 of 5, the gate share was 99.6% (6,904 of 6,931),
+the power ratios passed 3 of 3 with the new full-load limit, and rail reach
+passed. The integration guide's views section still gives release 1.1's
+reading, because v13 is not the database to integrate.
+
 Full-load standard-cell power at 120 MHz is 29.160 mW (43.758 mW in all,
 14.599 mW in the SRAMs), summed from the power check's instance table of the
 120 MHz whole run, against the release's limit of 30.4 mW and release 1.2's
