@@ -392,7 +392,7 @@ shift together.
    * - ``scan_in[0]`` to ``scan_in[14]``, out on the same index of
        ``scan_out``
      - ``clk``
-     - 439 or 440 (15 chains, 6,593 flops)
+     - 456 or 457 (15 chains, 6,853 flops)
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``ring_clk``
      - 78
@@ -422,8 +422,16 @@ of every clock gate, so every gate is open while you shift. ``test_mode``
 makes each reset follow its pin. Tie both low in the mission mode. The scan
 ports are budgeted at a fifth of their clock's period on each side of the
 block (8 ns at 40 ns), and ``scan_out`` is timed with a load of 20 fF. The
-chain lengths above are those of the routed database, and ``make
+chain lengths above are those of the released database. The flow fixes
+them when it stitches the chains at global placement, and they were read
+from a rebuild of release 1.2 to that stage (``runs/runs.rst``). ``make
 read-views`` prints them from the netlist view.
+
+``scan_out`` is tied low in the RTL, but after scan insertion each
+``scan_out[k]`` is driven by the last flop of its chain, which is a
+functional flop. The pin therefore switches at its clock's rate in every
+mode, the func mode included. Budget these pins at the top level, and share
+them with another function only while ``test_mode`` is high.
 
 The SRAM macros have no BIST access from outside. Their BIST inputs are tied
 off inside the block and ``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM

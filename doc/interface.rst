@@ -142,8 +142,9 @@ Packets and their order
 Every closed row gives exactly one packet, a header beat followed by its
 payload beats, with ``out_last`` high on the final beat. Packets never
 interleave, but beats of one packet can be separated by cycles with
-``out_valid`` low. The merger fills the output FIFO with at most one payload
-beat every two cycles, because each beat takes two reads of one bank.
+``out_valid`` low. The merger reads one bank word per cycle, so a payload
+beat of two words takes two cycles and the one-word last beat of an odd
+length takes one.
 
 Within one lane, packets leave in the order in which the rows were closed,
 which is row order within a frame and frame order across frames. A truncated
@@ -177,14 +178,18 @@ for a row of one lane while the merger is idle, the output FIFO is empty and
      - after edge 11
    * - header beat on ``out_valid``
      - after edge 18, so edge 19 can transfer it
-   * - first payload beat on ``out_valid``
-     - 2 cycles after the header beat
-   * - each further beat of the packet
-     - 2 cycles after the previous beat
+   * - payload beat of two words on ``out_valid``
+     - 2 cycles after the beat before it, the header beat for the first
+   * - one-word last beat of an odd length
+     - 1 cycle after the beat before it, which is the header beat for a
+       length of 1
 
-These figures were measured in an RTL simulation with the kit's functional
-SRAM models, on row 0 of lane 0 in the golden case (every lane at full rate,
-``out_ready`` held high), where the merger starts at lane 0. The lane
+The figures up to the two-word beats were measured in an RTL simulation
+with the kit's functional SRAM models, on row 0 of lane 0 in the golden case
+(every lane at full rate, ``out_ready`` held high), where the merger starts
+at lane 0. The one-word last beat is pushed as soon as its word is read,
+because the merger pushes a beat when its second word arrives or when the
+word is the last one of an odd length. The lane
 registers its outputs to the shared units, so the merger sees a descriptor one
 cycle after the lane's FIFO holds it. The lane part is fixed by its pipeline.
 The merger part grows while other lanes' packets are being sent or the output

@@ -194,11 +194,17 @@ Interface timing and electrical assumptions
      - asynchronous or static
      - driven by ``sg13g2_buf_4``
    * - ``scan_out``
-     - static in functional mode
+     - the last flop of its chain, switching in every mode
      - 20 fF load
 
 Port delays count from the mean arrival of the clock at the block's
 registers, as the top level sees it.
+
+``scan_out`` is tied low in the RTL. After scan insertion each
+``scan_out[k]`` is driven by the last flop of its chain, which is a
+functional flop, so the pin switches at its clock's rate in every mode, the
+func mode included. A top level must budget these pins and must not share
+them with another function unless ``test_mode`` is high.
 
 Clocks, resets and modes
 ------------------------
@@ -257,6 +263,10 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-flop synchronizer in its
 own domain. When ``test_mode`` is high, each pin drives its reset directly.
+This includes the ring node's synchronized copy of the core reset and the
+ring side of the configuration handshake, so in test mode an access whose
+slot 5 is sampled at the first ``ring_clk`` edge after ``rst_n`` rises is
+executed.
 
 * Core reset. After ``rst_n`` rises, the core leaves reset at the second
   rising edge of ``clk``. The third rising edge is the first at which the core
@@ -368,7 +378,9 @@ descriptor FIFO of 16 entries.
 
 The bank fill is the number of words written and not yet read by the merger.
 The words of a packet are freed together when the merger reads its last
-word.
+word. The descriptor leaves the FIFO in that same cycle, and a descriptor of
+length 0 in the cycle after the merger takes its header. Until then it counts
+in the lane's descriptor count.
 
 Overflow
 ~~~~~~~~
@@ -383,7 +395,11 @@ entry is kept for a truncated row.
   needed. The word that did not fit and every later bit of the row are
   dropped, and a truncated row with no word written gets no packet. A row
   closed while the FIFO counts as full is truncated even when it is
-  complete. The lane's sticky overflow status bit is set.
+  complete. The lane's sticky overflow status bit is set. An early-sof row
+  that is closed this way keeps its sof-error flag. A row's padded last word
+  is written before its close is judged, so a row closed at 15 entries goes
+  into the kept entry with that word, even when it is the row's only word
+  (10 pixels cut by an early sof, for example).
 * After a truncation the lane writes nothing more until the frame ends. It
   keeps accepting and counting the frame's pixels, and codes again from the
   next frame start.
@@ -402,7 +418,9 @@ Frame start errors
 * **Early sof.** A pixel with ``pixN_sof`` that arrives inside a frame ends
   that frame. The row in progress is closed like a complete row, with the
   codes of its accepted pixels and its last word padded, and with both the
-  truncated and the sof-error flags. A sof that arrives where column 0 is due,
+  truncated and the sof-error flags. The header carries no pixel count, so a
+  receiver can't tell the zero padding of the row's last word from codes of
+  residual 0. A sof that arrives where column 0 is due,
   or after the frame was truncated, closes no row and gives no packet. The
   sticky sof-error bit is set, and the pixel starts a new frame.
 * **Missing sof.** After a complete frame, the first pixel without
@@ -459,14 +477,19 @@ over for two cycles, until the registered head shows the next descriptor. Bank
 read data is registered beside the bank. The stream leaves through an output
 FIFO of 8 beats beside the stream pins. The merger only starts a bank read
 when a beat of FIFO space is reserved for it, so ``out_ready`` reaches only
-registers near the pins. Each bank has one read port, so a packet's payload
-leaves at most one beat every two cycles, twice the link's rate.
+registers near the pins. Each bank has one read port, and the merger reads
+one word per cycle. A payload beat of two words leaves two cycles after the
+beat before it, so a packet's payload leaves at one beat every two cycles,
+twice the link's rate. The one-word last beat of an odd length takes one
+read and leaves one cycle after the beat before it.
 
 Rate control
 ------------
 
 Rate control keeps one exponent ``e`` for each lane and decides it when each
-row starts, as the row's first pixel enters the lane. The lane registers its
+row starts, as the row's first pixel enters the lane. This includes the row
+starts that a lane counts without coding them, after a truncation and in a
+skipped frame. The lane registers its
 row start, closed rows, fill and descriptor count before they cross to rate
 control, so a decision sees the lane as it stood in the cycle in which the
 row's first pixel was in the input register (L0). It judges the last row
@@ -482,8 +505,8 @@ row ``r + 1`` judges row ``r - 1``.
 * Otherwise ``e`` steps up by one if ``L > budget``, ``F > high mark`` or
   ``D > descriptor mark``.
 * Otherwise it steps down by one if ``2L < budget`` and ``F < low mark``.
-* The result is clamped to ``[e_min, e_max]``. A decision is a change when
-  the clamped result differs from ``e``.
+* The result, a held one included, is clamped to ``[e_min, e_max]``. A
+  decision is a change when the clamped result differs from ``e``.
 
 Before a lane has closed its first row, ``L`` is taken as 0. The frame
 number of the first frame that a lane starts after a core reset is 0. The exponents are
