@@ -297,3 +297,29 @@ on it. Run on the CI's own database of commit aaddc3f, it printed:
    FAIL  macro keep-outs: within 10 um of a macro (rows only, the cells are not legalized yet): 58 ...
    FAIL  SRAM grid: ... bank0 VDD gap 45.4 um; bank0 VSS gap 45.4 um
    check_floorplan: 3 failed
+
+The chains are stitched only by the global placement hook
+(``flow/global_place_after.tcl``, named by ``POST_GLOBAL_PLACE_TCL``). Until
+commit e992634 the check printed a ``SKIP`` line and added no failure when
+no ``scan_in`` reached a scan flop, so a placement whose hook did not run
+passed CI. That branch was left from the time before the chains existed.
+The scan chain item now fails there, because the placed database must
+always carry the 16 chains.
+
+``make scan-chain-fault`` runs the flow's global placement once more from
+the same ``3_2_place_iop.odb`` with ``POST_GLOBAL_PLACE_TCL`` empty, in a
+work folder of its own under ``build/own/faults/``, and requires the check
+to fail on that placement with the scan chain item alone. On the database
+of ``make check-floorplan`` at e992634 with the new check (placement 106 s
+at 4 threads):
+
+.. code-block:: text
+
+   FAIL  scan chains: no scan input reaches a scan flop, so no chain is stitched
+   check_floorplan: 1 failed
+
+The other 14 items passed on it. The check as it stood at e992634, run on
+the same unstitched placement, printed the ``SKIP`` line and
+``check_floorplan: 0 failed`` and exited 0. On the stitched placement of the
+same run the new check passes all 15 items, with 15 chains of 456 or 457
+flops on ``clk`` and one of 78 on ``ring_clk``.

@@ -576,3 +576,25 @@ table explain the runs that decided something.
      - --
      - 4 gate polygons over 200 (worst 200.3), none over 220, 30 over 180
      - --
+   * - Release 1.2 (tag ``v1.2``) rebuilt through global placement, for the
+       released database's chain lengths (integration guide, Scan)
+     - c68dfda
+     - global placement, chains stitched: 13 of 457 flops, 2 of 456, ring
+       chain 78
+     - not read
+     - --
+     - --
+     - --
+     - --
+     - 1,599,149 um2, 54%
+   * - Global placement with its hook left out, the scan chain fault (own
+       checks record)
+     - e992634 with the new ``scripts/check_floorplan.tcl``
+     - global placement, no chain stitched; the floorplan check fails on the
+       scan chain item alone
+     - not read
+     - --
+     - --
+     - --
+     - --
+     - 1,598,840 um2, 54%

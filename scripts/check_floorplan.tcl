@@ -352,7 +352,7 @@ dict for {key value} $macros {
 }
 check "SRAM grid" [expr {[llength $grid_notes] == 0}] "supply pins on VDD and VSS, Metal5 straps of each across nine tenths of every macro at most 40 um apart, vias down to Metal4 [join $grid_notes {; }]"
 
-# Scan chains, once stitched
+# Scan chains
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -409,7 +409,7 @@ foreach bterm [$block getBTerms] {
   if {[llength [lindex [scan_reach [$bterm getNet]] 0]] > 0} { incr stitched }
 }
 if {$stitched == 0} {
-  puts "SKIP  scan chains: no scan input reaches a scan flop, so no chain is stitched to check"
+  check "scan chains" 0 "no scan input reaches a scan flop, so no chain is stitched"
 } else {
   set chained 0
   set chain_notes {}

@@ -8,7 +8,7 @@ OWN_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 CURRENT_DIR ?= build/signoff/full/ir
 
 .PHONY: own-checks scan-sim xprop gate-share power-ratios rail-reach own-faults floorplan-fault rail-fault \
-	current-density current-density-fault
+	current-density current-density-fault scan-chain-fault
 
 own-checks:
 	@status=0; \
@@ -67,6 +67,22 @@ floorplan-fault:
 		$(OWN_OPENROAD) scripts/check_floorplan.tcl >build/own/faults/flipped_bank.log 2>&1
 	grep '^FAIL' build/own/faults/flipped_bank.log
 	grep -q '^FAIL  macro orientation' build/own/faults/flipped_bank.log
+
+# Show the floorplan check failing on a global placement that stitched no chain
+UNSTITCHED_WORK = build/own/faults/unstitched
+UNSTITCHED_RESULTS = $(UNSTITCHED_WORK)/results/ihp-sg13g2/karri_cmp/base
+
+scan-chain-fault:
+	rm -rf $(UNSTITCHED_WORK)
+	mkdir -p $(UNSTITCHED_RESULTS)
+	cp $(OWN_RESULTS)/3_2_place_iop.odb $(OWN_RESULTS)/2_floorplan.sdc $(UNSTITCHED_RESULTS)/
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(UNSTITCHED_WORK)) \
+		NUM_CORES=4 POST_GLOBAL_PLACE_TCL= do-3_3_place_gp
+	! FLOORPLAN_ODB=$(OWN_RESULTS)/2_floorplan.odb PLACED_ODB=$(UNSTITCHED_RESULTS)/3_3_place_gp.odb \
+		$(OWN_OPENROAD) scripts/check_floorplan.tcl >build/own/faults/unstitched.log 2>&1
+	grep '^FAIL\|failed$$' build/own/faults/unstitched.log
+	test "$$(grep -c '^FAIL' build/own/faults/unstitched.log)" = 1
+	grep -q '^FAIL  scan chains: no scan input reaches a scan flop' build/own/faults/unstitched.log
 
 # Every rail point near a via stack, on the final database
 rail-reach:

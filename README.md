@@ -113,6 +113,9 @@ Closed:
   gates, with port branches held near the mean. The scan chains are taken
   one clock net at a time. The clock plan was reviewed again (rows 15 to 20
   of `doc/design_review.rst`).
+- The floorplan and scan check that CI runs on the placed design fails when
+  no chain is stitched, and `make scan-chain-fault` shows it failing on a
+  global placement whose hook did not run (`runs/own_checks.rst`).
 - Release 1.0, release 1.1 and release 1.2 (see Release).
 
 Open: nothing in `signoff/pending`. These are noticed and left as they are:
