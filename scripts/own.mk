@@ -72,7 +72,7 @@ floorplan-fault:
 UNSTITCHED_WORK = build/own/faults/unstitched
 UNSTITCHED_RESULTS = $(UNSTITCHED_WORK)/results/ihp-sg13g2/karri_cmp/base
 
-scan-chain-fault:
+scan-chain-fault: place-gp
 	rm -rf $(UNSTITCHED_WORK)
 	mkdir -p $(UNSTITCHED_RESULTS)
 	cp $(OWN_RESULTS)/3_2_place_iop.odb $(OWN_RESULTS)/2_floorplan.sdc $(UNSTITCHED_RESULTS)/
