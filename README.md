@@ -156,8 +156,7 @@ It runs the reference model's tests (pytest), the sign-off command on the RTL
 and its bench (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 through global placement, `signoff run --early` on the placed database and
 the project's floorplan and scan check. `.ci/run` on a fresh clone of commit
-ba2b2cf with an empty HOME passed in 21 minutes on this machine, beside the
-release 1.3 run.
+9ce100a with an empty HOME passed in 10 minutes on this machine.
 
     make signoff
 
