@@ -17,7 +17,7 @@ include scripts/own.mk
 # Continuous integration: the test command of the README
 ci: test
 
-test: model-test function place-gp early check-floorplan
+test: model-test function sof-bench place-gp early check-floorplan
 
 # Reference model tests
 $(VENV)/bin/pytest:
@@ -32,7 +32,7 @@ bench:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 # Constraints and taps on the placed design
 early: place-gp
@@ -44,7 +44,8 @@ early: place-gp
 # the own checks, and the clock power, hold cell and port reference reports.
 # The ECO stages (make eco, make eco-port-skew) are not part of it. The
 # 140 MHz grade's run starts five minutes after the 120 MHz one, so that the
-# two never write runs/signoff.csv at once.
+# two never write runs/signoff.csv at once. The target fails unless both
+# whole runs give SIGNOFF PASS, so SIGNOFF OPEN fails it too.
 FINAL = $(RESULTS)
 GRADES = "" -140
 
@@ -67,6 +68,7 @@ signoff: final
 	set -o pipefail; $(MAKE) hold-cells HOLD_ODB=$(FINAL)/6_final.odb | tee build/hold-cells.log
 	set -o pipefail; $(MAKE) port-reference REFERENCE_SOURCE=$(FINAL) | tee build/port-reference.log
 	cat build/signoff-full-140.log
+	tail -n 1 build/signoff-full.log build/signoff-full-140.log
 	test "$$(cat build/own-checks.rc)" = 0
 	test "$$(cat build/read-views.rc)" = 0
 	grep -q '^SIGNOFF PASS' build/signoff-full.log

@@ -8,7 +8,7 @@ OWN_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 CURRENT_DIR ?= build/signoff/full/ir
 
 .PHONY: own-checks scan-sim xprop gate-share power-ratios rail-reach own-faults floorplan-fault rail-fault \
-	current-density current-density-fault scan-chain-fault
+	current-density current-density-fault scan-chain-fault sof-bench
 
 own-checks:
 	@status=0; \
@@ -34,6 +34,24 @@ gate-share:
 # Idle and partial standard-cell power against the full workload
 power-ratios:
 	$(OWN_PYTHON) scripts/power_ratios.py
+
+# Frame start error bench on the RTL, with the kit's SRAM models and an own
+# model of the clock gate cell
+SOF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SOF_MODELS = $(SOF_KIT)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(SOF_KIT)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(SOF_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/bench/sg13g2_slgcp_1.sv
+SOF_RTL = $(shell $(OWN_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+sof-bench:
+	rm -rf build/own/sof
+	mkdir -p build/own/sof
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-DFUNCTIONAL --x-initial unique --x-assign unique --Mdir build/own/sof/obj --top-module karri_cmp_sof_tb \
+		-o bench $(SOF_MODELS) $(SOF_RTL) tb/karri_ring_host.sv tests/bench/karri_cmp_sof_tb.sv \
+		>build/own/sof/build.log 2>&1 || { tail -20 build/own/sof/build.log; exit 1; }
+	set -o pipefail; build/own/sof/obj/bench +verilator+seed+1 +test=missing +period_ns=8.333 | tee build/own/sof/run.log
+	@grep -q '^BENCH PASS$$' build/own/sof/run.log
+	@! grep -q 'BENCH FAIL' build/own/sof/run.log
 
 # Show every own check failing on its bad input; scan-sim must have written its netlist first
 own-faults:

@@ -18,6 +18,14 @@ synth = "$work/1_2_yosys.v"
 odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
 
+# Frame start errors on every lane, with the sticky bit cleared between
+# pixels of one run without sof
+[[extra_bench]]
+top = "karri_cmp_sof_tb"
+files = ["tb/karri_ring_host.sv", "tests/bench/karri_cmp_sof_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=missing"]
+
 # Modes: scan_en and test_mode held by case analysis in each
 [[mode]]
 name = "func"
@@ -142,3 +150,10 @@ says = "FAIL  out_last"
 patch = "tests/faults/xprop_frame_number.patch"
 command = "make xprop"
 says = "FAIL  out_data"
+
+# The frame start error bench fails when every pixel of a run without sof
+# sets the sticky sof-error bit again
+[[fault]]
+patch = "tests/faults/framer_missing_sof.patch"
+command = "make sof-bench"
+says = "STATUS later in the same run: expected"
