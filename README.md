@@ -52,8 +52,10 @@ commit 6286557 (v13) built the database and judged both grades on it. It is
 before the registers' mean clock arrival at slow, where the specification
 allows 0.5 ns. The port register ECO that would delay their clocks
 (`make eco-port-skew`) finds those three registers, but its in-place routing
-stops with DRT-1010 on this database, so release 1.2 stays the signed-off
-release and `make signoff` at this commit does not give SIGNOFF PASS.
+stops with DRT-1010 on this database. The item is listed in `signoff/pending`
+with its figure, so a whole run reports it as open, and it is still unmet.
+Release 1.2 stays the signed-off release, and `make signoff` at this commit
+fails, since only SIGNOFF PASS is signed off.
 
 | Target (specification) | 120 MHz grade (`karri_cmp`) | 140 MHz grade (`karri_cmp-140`) |
 |---|---|---|
@@ -116,9 +118,23 @@ Closed:
 - The floorplan and scan check that CI runs on the placed design fails when
   no chain is stitched, and `make scan-chain-fault` shows it failing on a
   global placement whose hook did not run (`runs/own_checks.rst`).
+- The frame start error bench (`tests/bench/`, `make sof-bench`) checks
+  the specification's section Frame start errors (Missing sof) at the ports:
+  only the first pixel without sof after a complete frame sets the sticky
+  sof-error bit. It fails on `tests/faults/framer_missing_sof.patch`, a
+  lane framer whose every pixel of such a run sets the bit again, which the
+  top-level bench passes; sign-off's `faults` check applies the patch.
 - Release 1.0, release 1.1 and release 1.2 (see Release).
 
-Open: nothing in `signoff/pending`. These are noticed and left as they are:
+Open, in `signoff/pending`:
+
+- `karri_cmp:clocks:port_skew/func/slow_1p08V_125C/clk`, in both grades:
+  lane 0's `unit_enable`, `input_stage.sof` and `input_stage.valid` are
+  clocked 0.564 ns before the port registers' mean arrival at slow, against
+  0.5 ns (3 of 211 over, v13). It is release 1.3 work (section Release 1.3
+  in progress).
+
+These are noticed and left as they are:
 
 - Hold slack is +0.016 ns, on a scan hop in the ring clock's domain at the
   fast corner, whose tree the flow's stock builder still builds.
@@ -139,6 +155,12 @@ Open: nothing in `signoff/pending`. These are noticed and left as they are:
 - The clock slew at typical rose from 61 to 107 ps (bar 150), because the
   tree's leaf buffers are now the smallest that meet 0.15 ns at slow.
 - Dynamic droop with the decap was not simulated.
+- Sign-off's coverage check gives 99.7% of lines and 99.4% of branches at
+  this commit and at ad5593a (`--only coverage`; bar 90%), where the v12
+  whole run gave 100%: the descriptor fill's case arms for a pop with two or
+  three words added (`rtl/lane_descriptor_fifo.sv`, lines 130 and 131),
+  added by the release 1.3 rewrite at 422b4f0, are not reached by either
+  bench.
 - A rebuild reproduces `6_final.odb` and the netlist byte for byte, but not
   the GDS file's hash, because KLayout writes the time into every header.
   `make gds-hash` gives the hash with the dates zeroed (`runs/release.rst`).
@@ -153,17 +175,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests (pytest), the sign-off command on the RTL
-and its bench (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
-through global placement, `signoff run --early` on the placed database and
+and its benches (`lock`, `design`, `bench`, `coverage`, `mutants`, `faults`),
+the frame start error bench (`make sof-bench`), the flow through global
+placement, `signoff run --early` on the placed database and
 the project's floorplan and scan check. `.ci/run` on a fresh clone of commit
-9ce100a with an empty HOME passed in 10 minutes on this machine.
+852bfe8 with an empty HOME passed in 12 minutes (728 s) on this machine,
+beside a `make signoff` run.
 
     make signoff
 
 This rebuilds the block from a clean checkout to GDS, writes the hand-off
-views into `build/views/`, runs the whole sign-off with `--record`, the two
-extra power workloads, the power table and the project's own checks, and
-fails unless the whole run gives SIGNOFF PASS. It also writes the clock
+views into `build/views/`, runs the whole sign-off in both grades with
+`--record`, the extra power workloads, the power table and the project's own
+checks, and fails unless both whole runs give SIGNOFF PASS (SIGNOFF OPEN
+fails it too). It also writes the clock
 power by kind (`make clock-power`), the hold delay cells by class
 (`make hold-cells`) and the port reference's distance from the mean
 (`make port-reference`). On release 1.2's layout it took 163 minutes (9,760 s).
@@ -206,7 +231,7 @@ changed from the release before.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | model tests, the generated golden case, bad inputs for the project's own checks |
+| `tests/` | model tests, the generated golden case, the frame start error bench, bad inputs for the project's own checks and benches |
 | `constraints/` | SDC by mode (func, shift, capture) and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
