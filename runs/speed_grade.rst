@@ -406,3 +406,22 @@ earliest register that those two readings of the flow saw. What the next attempt
 scratch session from the DEF, as the sign-off command's notes describe for
 held wiring, or hold the port registers to a tighter band (0.3 ns) in the
 clock balance step after global routing, and run the flow again.
+
+Whole runs with the item listed as open
+---------------------------------------
+
+From commit 852bfe8 the item stands in ``signoff/pending``, with its figure
+and unchanged limit. One ``make signoff`` on a fresh clone of 852bfe8, with
+``build/`` a link to an empty folder (7,802 s), rebuilt the same database:
+sign-off measured the same 0.56385 ns on the same three registers in both
+grades. Both whole runs ended with SIGNOFF OPEN, the project's own checks and
+the views' read-back passed, and ``make signoff`` exited non-zero at its
+check for SIGNOFF PASS. The lock check was not applicable in the clone, which
+has no locked copy beside it. The tool's lines:
+
+.. code-block:: text
+
+   OPEN  clocks       23 of 24 items passed, 797 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.56385 ns (at most 0.5), g_lane[0].lane_inst/unit_enable$_DFF_PN0_/CLK at 2.188, mean 2.752; 3 of 211 port registers over [open: ...]
+   SIGNOFF OPEN karri_cmp (not signed off): 28 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF OPEN karri_cmp-140 (not signed off): 28 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, record

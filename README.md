@@ -55,7 +55,11 @@ allows 0.5 ns. The port register ECO that would delay their clocks
 stops with DRT-1010 on this database. The item is listed in `signoff/pending`
 with its figure, so a whole run reports it as open, and it is still unmet.
 Release 1.2 stays the signed-off release, and `make signoff` at this commit
-fails, since only SIGNOFF PASS is signed off.
+fails, since only SIGNOFF PASS is signed off. One `make signoff` on a fresh
+clone of 852bfe8, with the item listed, rebuilt the same database and
+measured the same 0.564 ns. Both whole runs ended with SIGNOFF OPEN, the own
+checks and the views' read-back passed, and the target exited non-zero after
+7,802 s (`runs/speed_grade.rst`).
 
 | Target (specification) | 120 MHz grade (`karri_cmp`) | 140 MHz grade (`karri_cmp-140`) |
 |---|---|---|
@@ -64,10 +68,11 @@ fails, since only SIGNOFF PASS is signed off.
 | Port registers within 0.5 ns of the mean arrival | **0.564 ns, not met** (lane 0's `unit_enable`, `input_stage.sof` and `input_stage.valid`, 3 of 211) | the same registers, not met |
 | Full-load standard-cell power at 120 MHz at most 30.4 mW | 29.160 mW (43.758 mW in all less 14.599 mW in the SRAMs; clock network 9.828 mW) | at 140 MHz, for information: 33.889 mW (50.745 mW in all) |
 | Clock slew, electrical limits, IR, DRC, LVS | 106.6 ps at typical; pass; 0.16%; pass; pass | 106.6 ps; pass; 0.19%; pass; pass |
-| Verdict of the whole run | SIGNOFF FAIL (29 passed, clocks failed) | SIGNOFF FAIL (29 passed, clocks failed) |
+| Verdict of the whole run | SIGNOFF FAIL (29 passed, clocks failed); SIGNOFF OPEN (28 passed, clocks open) at 852bfe8 | the same |
 
 Every figure in this table is from the v13 whole runs of that `make
-signoff` (`runs/speed_grade.rst`). Idle and partial load at 120 MHz are
+signoff`, except the verdict at 852bfe8, which is from the run named above
+(`runs/speed_grade.rst`). Idle and partial load at 120 MHz are
 1.338 mW (4.6%) and 15.285 mW (52.4%) of standard-cell power, within 15%
 and 58%, and at 140 MHz the three workloads give 33.889, 1.545 and 17.727
 mW. The stricter antenna reading of the v13 GDS gives a worst
