@@ -1,5 +1,16 @@
 # Karri-CMP after global routing: repair, then antennas
 
+# Clock path slew on the global routes first. Routes that go round the
+# macros are longer than the placement estimate that the tree was built on:
+# in the first trial of the clock slew repair, 16 clock pins read over the
+# 0.23 ns limit here, up to 0.84 ns, where the placement estimate of the same
+# database read 0.29 ns at most. Repeaters go halfway along such routes.
+set ::clock_tree_built 1
+source $::env(KARRI_SDC)
+source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
+source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+repair_clock_slew $::env(CLOCK_SLEW_ROUTED_NS) $::env(CLOCK_SLEW_REACH_UM) 6 routed
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 
@@ -62,3 +73,8 @@ report_register_latency slow
 report_register_latency fast
 report_worst_slack -max
 report_worst_slack -min
+
+# Report the clock path slew on the global routes against the SDC's limit,
+# which the timer does not apply (flow/clock_slew.tcl)
+clock_slew_report 0.23 "at global route"
+clock_slew_report $::env(CLOCK_SLEW_ROUTED_NS) "at global route"

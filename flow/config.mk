@@ -75,6 +75,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # Tree buffers start at the smallest size and grow to their loads (flow/clock_sizing.tcl)
 export CLOCK_BUFFER_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Clock loads farther than this from their driver get a repeater when their
+# slew is over the target (flow/clock_slew.tcl)
+export CLOCK_SLEW_REACH_UM = 200
+# Clock path slew target on the global routes. On the v13 database, sign-off's
+# extracted slew at the clock pins read 0.95 times the global routes' estimate
+# at the median and up to 1.41 times where the antenna repair then added
+# diodes and jumpers to the net (runs/clock_slew.rst): 0.16 x 1.41 = 0.226,
+# under the SDC's clock path limit of 0.23 ns.
+export CLOCK_SLEW_ROUTED_NS = 0.16
 # Register branches that arrive early are delayed up to the arrival below which
 # this share of the core registers lie (flow/clock_balance.tcl)
 export CLOCK_BALANCE_SHARE = 0.9

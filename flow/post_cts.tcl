@@ -27,6 +27,17 @@ report_worst_slack -min
 source $::env(PROJECT_DIR)/flow/clock_sizing.tcl
 set ::clock_buffer_sizes $::env(CLOCK_BUFFER_SIZES)
 size_clock_buffers 0.15
+
+# Hold every clock pin to the same 0.15 ns: the SDC's clock path limit of
+# 0.23 ns at the slow corner, which the timer does not apply, over the ratio
+# of extracted to estimated slew, up to 1.41 (runs/closure.rst). Long nets
+# get repeaters and overloaded drivers are split (flow/clock_slew.tcl), and
+# the tree is sized again around them.
+source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+clock_slew_report 0.15 "after sizing"
+repair_clock_slew 0.15 $::env(CLOCK_SLEW_REACH_UM) 10
+size_clock_buffers 0.15
+repair_clock_slew 0.15 $::env(CLOCK_SLEW_REACH_UM) 4
 report_sram_clock_lead
 report_worst_slack -max
 report_worst_slack -min
@@ -42,6 +53,10 @@ estimate_parasitics -placement
 report_register_latency slow
 report_worst_slack -max
 report_worst_slack -min
+
+# Mend the delay chains' last stages and what the chains moved
+repair_clock_slew 0.15 $::env(CLOCK_SLEW_REACH_UM) 6
+report_register_latency slow
 
 # End each scan chain on a flop whose clock arrives near the mean
 source $::env(PROJECT_DIR)/flow/scan_ends.tcl

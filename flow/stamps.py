@@ -18,7 +18,7 @@ STAGES = [
                "flow/scan_ports.tcl"], ["3_"]),
     ("cts", ["flow/clock_tree.tcl", "flow/clock_build.tcl", "flow/clock_balance.tcl", "flow/sram_clock.tcl",
              "flow/clock_lead.tcl", "flow/clock_fanout.tcl", "flow/clock_sizing.tcl", "flow/scan_ends.tcl",
-             "flow/post_cts.tcl"], ["4_"]),
+             "flow/post_cts.tcl", "flow/clock_slew.tcl"], ["4_"]),
     ("route", ["flow/fastroute.tcl", "flow/antenna.tcl", "flow/decap.tcl"], ["5_", "route.guide"]),
     ("final", ["flow/final_report.tcl", "flow/extract.tcl"], ["6_"]),
 ]

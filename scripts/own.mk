@@ -8,11 +8,11 @@ OWN_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 CURRENT_DIR ?= build/signoff/full/ir
 
 .PHONY: own-checks scan-sim xprop gate-share power-ratios rail-reach own-faults floorplan-fault rail-fault \
-	current-density current-density-fault scan-chain-fault sof-bench
+	current-density current-density-fault scan-chain-fault sof-bench clock-slew clock-slew-fault
 
 own-checks:
 	@status=0; \
-	for target in scan-sim xprop gate-share power-ratios rail-reach current-density; do \
+	for target in scan-sim xprop gate-share power-ratios rail-reach current-density clock-slew; do \
 		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -132,3 +132,20 @@ current-density-fault:
 	grep '^FAIL\|passed, ' build/own/faults/current_density.log
 	test "$$(grep -c '^FAIL' build/own/faults/current_density.log)" = 1
 	grep -q '^FAIL  VDD Metal1 (30.480, 18.900) to (34.377, 18.900)' build/own/faults/current_density.log
+
+# Clock path slew against the SDC's clock path limit, which the timer keeps
+# but applies to no pin: each mode and corner in a session of its own, on
+# sign-off's extracted wires
+CLOCK_SLEW_SPEF_DIR ?= build/signoff/full/parasitics
+clock-slew:
+	$(OWN_PYTHON) scripts/clock_slew.py --odb $(OWN_DESIGN) --spef-dir $(CLOCK_SLEW_SPEF_DIR) --out build/own/clock_slew
+
+# Show the clock slew check failing on the tree with the buffer that the clk
+# pin drives swapped to the smallest size, in every session
+clock-slew-fault:
+	mkdir -p build/own/faults
+	! $(OWN_PYTHON) scripts/clock_slew.py --odb $(OWN_DESIGN) --spef-dir $(CLOCK_SLEW_SPEF_DIR) \
+		--out build/own/faults/clock_slew --swap port:clk --swap-master sg13g2_buf_1 >build/own/faults/clock_slew.log 2>&1
+	cat build/own/faults/clock_slew.log
+	test "$$(grep -c 'FAIL  clock slew' build/own/faults/clock_slew.log)" = 12
+	! grep -q 'ERROR' build/own/faults/clock_slew.log
