@@ -230,8 +230,10 @@ the table, and each has a testbench run or a sign-off run that covers it.
      - *Clock plan.* A gate with more than four loads, or with loads over
        60 um away, drives them through a buffer beside it, and that buffer
        is sized with the tree.
-     - Sign-off's transition limits and clock-pin slew, release 1.2 whole
-       run
+     - Sign-off's clock-pin slew, release 1.2 whole run. The 0.23 ns clock
+       limit itself was held by no check until ``make clock-slew``: the
+       timer applies no ``-clock_path`` limit, and on the v13 database four
+       lanes' unit gates drove 0.231 to 0.239 ns (``runs/clock_slew.rst``)
    * - 18
      - The SRAM lead is a plain difference of arrivals. The bank clock
        trunk shares no cell with the registers, so OCV applies to its whole

@@ -397,6 +397,18 @@ Every tree buffer starts as ``sg13g2_buf_2`` and grows to ``sg13g2_buf_4``,
 constraints hold clock nets to 0.23 ns at the slow corner, which is sign-off's
 clock-pin bar of 150 ps at the typical corner.
 
+The timer applies that clock path limit to no pin, so the flow mends the
+tree to it itself (``flow/clock_slew.tcl``, ``runs/clock_slew.rst``). After
+sizing, and again after the early branches are delayed, every clock pin over
+0.15 ns on the placement estimate gets its driver grown, a repeater halfway
+along a wire longer than 200 um, its driver split in two, or, behind a gate
+or a port, a buffer beside the driver. Wires across a macro are left to the
+second pass, after global routing, which works on the global routes to
+0.16 ns and places each repeater halfway along the load's route, since the
+router takes such wires round the macros. ``make clock-slew`` checks every
+clock pin of the final database against the limit, in every mode and corner
+on sign-off's extraction.
+
 The registers behind fewer gates arrive earlier than those behind more, by
 about one gate and its buffer for each level. Paths between the two kinds
 would lose that difference in setup or need it padded in hold. The flow
@@ -567,10 +579,13 @@ The scan ports have no budget in the specification. They are given a fifth of
 their clock's period on each side of the block.
 
 ``common.sdc`` also sets the transition and fanout limits that the flow's
-repair works to and sign-off holds. Data nets get 0.8 ns, a tenth of the core
-period. Clock nets get 0.23 ns, which is sign-off's clock-pin bar of 150 ps at
-the typical corner scaled to the slow corner by the buffers' ratio of 1.55
-between the two (``sg13g2_buf_8``, 0.16 against 0.10 ns at the same load).
+repair works to. Data nets get 0.8 ns, a tenth of the core period, which
+sign-off holds. Clock nets get 0.23 ns, which is sign-off's clock-pin bar of
+150 ps at the typical corner scaled to the slow corner by the buffers' ratio
+of 1.55 between the two (``sg13g2_buf_8``, 0.16 against 0.10 ns at the same
+load). The timer, and with it sign-off's electrical check and the flow's
+``repair_design``, applies no ``-clock_path`` limit, so the flow's own clock
+slew repair works to it and ``make clock-slew`` checks it.
 Every net gets the kit's fanout limit of 8. The v3 layout had a flop driving
 0.24 pF across the block with a 1.5 ns edge, which nothing in the constraints
 stopped.

@@ -58,6 +58,16 @@ report_check_types -max_slew -max_capacitance -violators
 # without a diode at 198.9 of 200 in the release 1.1 layout, once the
 # drivers that only a higher metal joins were not counted as protection.
 repair_antennas -iterations 5 -ratio_margin 35
+
+# Clock path slew once more on the final global routes. The repairs above
+# legalize and reroute, and the antenna repair changes layers: in the first
+# run with the clock slew repair, one repeater's input read 0.343 ns here
+# (clkbuf_slew_64/A, whose route crosses the line buffer and bank rows).
+# What this pass changes gets its own antenna repair.
+repair_clock_slew $::env(CLOCK_SLEW_ROUTED_NS) $::env(CLOCK_SLEW_REACH_UM) 4 routed
+if {$::clock_slew_changes > 0} {
+  repair_antennas -iterations 5 -ratio_margin 35
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -376,6 +376,8 @@ proc repair_clock_slew {target_ns reach_um rounds {wires placement}} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set macros [clock_slew_macro_boxes]
   set left -1
+  # Cells grown, added or split in this call, for the caller
+  set ::clock_slew_changes 0
   # Loads whose repeater legalization put back beside their driver: left
   # alone for the rest of this call
   set stuck [dict create]
@@ -528,6 +530,7 @@ proc repair_clock_slew {target_ns reach_um rounds {wires placement}} {
       }
       break
     }
+    incr ::clock_slew_changes [expr {$grown + $repeaters + $splits + $stages}]
     split_clock_buffers 8
     if {$repeaters + $splits + $stages > 0} {
       detailed_placement
