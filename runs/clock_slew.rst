@@ -147,17 +147,88 @@ folders, and the global route stage after it, with 4 threads.
      - paths round the macros on a 20 um grid for the placement estimate
      - rejected: detours of over 1 mm took register latency to 8.6 ns at
        slow and the early branch delay to 1,877 buffers
-   * - 4, 5
-     - repeaters that land beside their driver taken out; then loads across
-       a macro left to the global route stage
-     - trial 5: the tree stage converged with 46 loads left; register
-       latency at slow 2.737 to 3.413 ns (v13: 2.859 to 3.737), 724 early
-       branch delay buffers (v13: 839). Its global route repair converged in
-       five rounds, and the next ``repair_design`` then stopped with EST-0104,
-       which an estimate on the placement before the global route estimate
-       cures.
+   * - 4
+     - repeaters that legalization puts back beside their driver taken out
+     - stopped: two repeaters a round were still added for 10 rounds on
+       lines that lie over a macro, and register latency reached 5.07 ns
+   * - 5
+     - loads across a macro left to the global route stage
+     - the tree stage converged with 46 loads left; register latency at slow
+       2.737 to 3.413 ns (v13: 2.859 to 3.737), 724 early branch delay
+       buffers (v13: 839). Its global route repair converged in five rounds
+       (0 clock pins over 0.16 ns), and the next ``repair_design`` then
+       stopped with EST-0104, which an estimate on the placement before the
+       global route estimate cures.
 
-Result
-------
+Whole runs
+----------
 
-To be filled in from the whole runs.
+Two ``make signoff`` runs on fresh clones, each with ``build/`` a link to an
+empty folder under ``/var/cache`` and the clone unchanged during the run.
+
+v14a, commit 86debb2 (one pass on the global routes). The global route stage
+ended with one clock pin over 0.23 ns on its estimate (``clkbuf_slew_64/A``,
+0.343 ns, after the setup, hold and antenna repairs that follow the pass),
+and ``make clock-slew`` on the final database failed the four slow-corner
+sessions on that pin alone (0.2428 ns extracted); typical and fast passed
+(worst 0.1956 and 0.1630 ns). Both whole runs gave SIGNOFF OPEN (28 passed,
+clocks open).
+
+v14, commit fdc843e (a second pass after the antenna repair). That pass
+added two repeaters, and the stage ended with 0 clock pins over 0.16 ns on
+the global routes (worst 0.1598 ns). ``make signoff`` took 8,981 s and
+exited non-zero at its SIGNOFF PASS check. Both whole runs gave SIGNOFF OPEN
+with 28 checks passed and ``clocks`` open on the listed port skew item;
+``electrical``, ``slack``, ``drc``, ``lvs``, ``power`` and ``ir`` passed.
+The own checks returned 0, the clock slew check among them:
+
+.. code-block:: text
+
+   karri_cmp:electrical:slew/func/slow_1p08V_125C (clock path)  PASS  clock slew func slow_1p08V_125C: 11868 clock pins, none over 0.230 ns; worst 0.1759 ns
+   karri_cmp:electrical:slew/func/typ_1p20V_25C (clock path)  PASS  clock slew func typ_1p20V_25C: 11868 clock pins, none over 0.230 ns; worst 0.1128 ns
+   karri_cmp:electrical:slew/func/fast_1p32V_m40C (clock path)  PASS  clock slew func fast_1p32V_m40C: 11868 clock pins, none over 0.230 ns; worst 0.0903 ns
+   (shift, capture and karri_cmp-140 func: the same pins and figures)
+   Clock slew: 12 passed, 0 failed
+
+``make clock-slew-fault`` on the v14 database, with the buffer that the
+``clk`` pin drives (``sram_clock_trunk_0``) swapped to ``sg13g2_buf_1``,
+failed 8 of 12 sessions: at slow ``sram_clock_trunk_1/A`` read 0.3925 ns
+and at typical 0.2409 ns; the fast sessions passed (0.1466 ns). The target
+requires every slow-corner session to fail and no session to stop.
+
+.. list-table:: v14 against v13, from the whole runs
+   :header-rows: 1
+
+   * - Figure
+     - v13 (6286557)
+     - v14 (fdc843e)
+   * - Clock pins over 0.23 ns at slow (own check)
+     - 69 (50 without antenna diode inputs)
+     - 0, worst 0.1759 ns
+   * - Setup at slow, 120 / 140 MHz
+     - +1.441 / +0.251 ns
+     - +1.503 / +0.313 ns
+   * - Hold
+     - +0.061 ns
+     - +0.048 ns
+   * - Port skew at slow (listed as open)
+     - 0.564 ns, 3 of 211 over
+     - 0.619 ns, 4 of 211 over
+   * - Clock-pin slew at typical (sign-off's clocks)
+     - 106.6 ps
+     - 103.5 ps
+   * - Standard-cell power at full load, 120 MHz (limit 30.4 mW)
+     - 29.160 mW
+     - 29.863 mW
+   * - Clock network power, 120 MHz
+     - 9.828 mW
+     - 10.550 mW
+   * - Idle and partial load
+     - 4.6%, 52.4%
+     - 5.6%, 53.3%
+
+The repeaters shortened the long branches, and the registers' spread at
+slow on the global routes is 2.408 to 3.708 ns (v13 2.559 to 3.583). Lane
+0's input registers now arrive 0.619 ns before the mean, against 0.564 ns on
+v13, so the open port skew item is 0.055 ns further from its limit. The clock
+network takes 0.72 mW more, which leaves 0.54 mW under the full-load limit.

@@ -323,3 +323,46 @@ the same unstitched placement, printed the ``SKIP`` line and
 ``check_floorplan: 0 failed`` and exited 0. On the stitched placement of the
 same run the new check passes all 15 items, with 15 chains of 456 or 457
 flops on ``clk`` and one of 78 on ``ring_clk``.
+
+Clock path slew
+---------------
+
+``make clock-slew`` (``scripts/clock_slew.py``, which runs
+``scripts/clock_slew.tcl`` once for each mode and corner) holds every pin of
+the clock network to the SDC's clock path limit,
+``set_max_transition -clock_path 0.23``, which the timer keeps but applies to
+no pin, so that sign-off's ``electrical`` check does not judge it
+(``runs/clock_slew.rst``). Each session reads the final database, the
+corner's Liberty and sign-off's extracted SPEF of that corner, and the
+mode's SDC from the project's root with ``clock_tree_built`` set, as
+sign-off does. The sessions are func, shift and capture of the 120 MHz grade
+and func of the 140 MHz grade, at slow, typical and fast. A session takes
+the limit from the SDC as read, and fails if the SDC sets none, if a pin has
+no slew, or if it reaches fewer clock pins than there are registers. The
+script fails on a missing database or SPEF, a session that stops or times
+out, or one that prints no verdict. It is part of ``make own-checks``, and
+so of ``make signoff``.
+
+On the v13 database (rebuilt from 0c8af5d, sign-off's SPEF from
+``--only electrical``) it failed all 12 sessions, with the worst pins and
+figures of the report that found the fault:
+
+.. code-block:: text
+
+   karri_cmp:electrical:slew/func/slow_1p08V_125C (clock path)  FAIL  clock slew func slow_1p08V_125C: 69 of 11944 clock pins over 0.230 ns; worst clkbuf_r_1000/A 0.4615 ns, clkbuf_r_1013/A 0.4603 ns
+   karri_cmp:electrical:slew/func/typ_1p20V_25C (clock path)  FAIL  clock slew func typ_1p20V_25C: 31 of 11944 clock pins over 0.230 ns; worst clkbuf_r_1000/A 0.3804 ns, clkbuf_r_1013/A 0.3792 ns
+   karri_cmp:electrical:slew/func/fast_1p32V_m40C (clock path)  FAIL  clock slew func fast_1p32V_m40C: 14 of 11944 clock pins over 0.230 ns; worst clkbuf_r_1000/A 0.3294 ns, clkbuf_r_1013/A 0.3283 ns
+   ...
+   Clock slew: 0 passed, 12 failed
+
+(That run's lines did not yet count the antenna diode inputs apart: 19, 11
+and 6 of these pins are diode inputs, which leaves the report's 50, 20 and 8.)
+
+On the v14 database (commit fdc843e, in its ``make signoff``) it passed 12 of
+12 sessions, worst 0.1759 ns at slow, 0.1128 ns at typical and 0.0903 ns at
+fast. ``make clock-slew-fault`` on the same database, with the buffer that
+the ``clk`` pin drives swapped to ``sg13g2_buf_1`` in every session, failed
+the slow and typical sessions (8 of 12; ``sram_clock_trunk_1/A`` 0.3925 ns
+at slow) and exited 0 as a fault run, since every slow-corner session failed
+and none stopped. On v14a (commit 86debb2) it failed the four slow-corner
+sessions on one pin, ``clkbuf_slew_64/A`` at 0.2428 ns (``runs/clock_slew.rst``).

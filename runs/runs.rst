@@ -598,3 +598,47 @@ table explain the runs that decided something.
      - --
      - --
      - 1,598,840 um2, 54%
+   * - Clock slew trial 1, placement estimate only, delays marked invalid
+       each round (clock slew record)
+     - 86debb2's ``flow/clock_slew.tcl`` in an earlier form, on the v13
+       placement of 0c8af5d
+     - global route
+     - +0.13
+     - not recorded
+     - +0.10
+     - 0
+     - --
+     - 1,645,293 um2, 56% at the stage's start
+   * - Clock slew trial 5: loads across a macro left to the repair on the
+       global routes (clock slew record)
+     - 86debb2's flow files, on the v13 placement of 0c8af5d
+     - global route; 0 clock pins over 0.16 ns there
+     - +0.25
+     - not recorded
+     - +0.10
+     - 0
+     - --
+     - 1,643,471 um2, 55% at the stage's start
+   * - v14a: make signoff from a fresh clone, one clock slew pass on the
+       global routes (clock slew record)
+     - 86debb2
+     - detailed route, fill, final report; both whole runs SIGNOFF OPEN on
+       the port skew (0.614 ns); ``make clock-slew`` failed on one pin
+       (0.2428 ns at slow)
+     - +1.540 (120 MHz), +0.350 (140 MHz) at sign-off
+     - 0
+     - +0.053 at sign-off
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - not recorded
+   * - v14: make signoff from a fresh clone, second clock slew pass after the
+       antenna repair (clock slew record)
+     - fdc843e
+     - detailed route, fill, final report; both whole runs SIGNOFF OPEN on
+       the port skew (0.619 ns); ``make clock-slew`` 12 of 12
+     - +1.503 (120 MHz), +0.313 (140 MHz) at sign-off
+     - 0
+     - +0.048 at sign-off
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - not recorded

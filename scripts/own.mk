@@ -141,11 +141,11 @@ clock-slew:
 	$(OWN_PYTHON) scripts/clock_slew.py --odb $(OWN_DESIGN) --spef-dir $(CLOCK_SLEW_SPEF_DIR) --out build/own/clock_slew
 
 # Show the clock slew check failing on the tree with the buffer that the clk
-# pin drives swapped to the smallest size, in every session
+# pin drives swapped to the smallest size: every slow-corner session must fail
 clock-slew-fault:
 	mkdir -p build/own/faults
 	! $(OWN_PYTHON) scripts/clock_slew.py --odb $(OWN_DESIGN) --spef-dir $(CLOCK_SLEW_SPEF_DIR) \
 		--out build/own/faults/clock_slew --swap port:clk --swap-master sg13g2_buf_1 >build/own/faults/clock_slew.log 2>&1
 	cat build/own/faults/clock_slew.log
-	test "$$(grep -c 'FAIL  clock slew' build/own/faults/clock_slew.log)" = 12
+	test "$$(grep -c 'slow_1p08V_125C (clock path)  FAIL  clock slew' build/own/faults/clock_slew.log)" = 4
 	! grep -q 'ERROR' build/own/faults/clock_slew.log

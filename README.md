@@ -26,7 +26,7 @@ says otherwise. The figures that are not targets are kept in
 | 120 MHz at slow_1p08V_125C with 5% OCV, setup | +0.585 ns (lane 3's quantizer into its predictor), met in every mode and corner | whole run, v12 |
 | Hold at slow, typical and fast | +0.016 ns worst (fast corner, a scan hop in the ring node), met in every mode and corner | whole run, v12 |
 | Port registers within 0.5 ns of the clock's mean arrival | 0.353 ns at slow (0 of 209 port registers over); clock slew 107 ps at typical against 150 | whole run, v12 |
-| Transition, capacitance and fanout limits | 0 pins over; worst data transition 0.745 ns at a scan input (limit 0.8), worst capacitance 47.3 of 64 fF, fanout 8 of 8 | whole run, v12 |
+| Transition, capacitance and fanout limits | 0 pins over in sign-off's check; worst data transition 0.745 ns at a scan input (limit 0.8), worst capacitance 47.3 of 64 fF, fanout 8 of 8. Sign-off's check does not judge the SDC's 0.23 ns clock path limit, which was not checked on v12 (section Clock path slew) | whole run, v12 |
 | Starting utilization 52%, outline fixed at RTL freeze | 2,207.52 x 1,379.70 um (3.0457 mm2, north edge 1.600 times the depth) | whole run, v12 (goals), `runs/rtl_freeze.rst` |
 | Static IR drop within 3% per rail | 0.13% on VDD, 0.12% on VSS | whole run, v12 |
 | Idle standard-cell power at most 15% of full load | 4.4% (1.270 of 28.977 mW) over the idle spell alone | `--only power` runs in `make signoff`, v12 |
@@ -61,6 +61,13 @@ measured the same 0.564 ns. Both whole runs ended with SIGNOFF OPEN, the own
 checks and the views' read-back passed, and the target exited non-zero after
 7,802 s (`runs/speed_grade.rst`).
 
+The clock path slew repair (section Clock path slew) rebuilt the database
+as v14, in one `make signoff` on a fresh clone of commit fdc843e (8,981 s).
+Both whole runs again gave SIGNOFF OPEN, 28 passed and `clocks` open on the
+same item, now **0.619 ns** (4 of 211 port registers over), and the target
+exited non-zero. The v14 figures are in the table of that section and in
+`runs/clock_slew.rst`; the table below is v13's.
+
 | Target (specification) | 120 MHz grade (`karri_cmp`) | 140 MHz grade (`karri_cmp-140`) |
 |---|---|---|
 | Setup at slow_1p08V_125C with 5% OCV | +1.441 ns (lane 3's multiply; release 1.2: +0.585) | +0.251 ns (the same path) |
@@ -83,6 +90,53 @@ density against the SG13G2 Process Specification, section Maximum Current
 Densities, passes on v13 at 20% of the limit at most
 (`runs/current_density.rst`).
 
+## Clock path slew
+
+The constraints limit the transition on clock paths to 0.23 ns
+(`set_max_transition -clock_path 0.23 [all_clocks]` in
+`constraints/common.sdc`). The timer keeps that limit but holds no pin to
+it, so sign-off's `electrical` check passed while clock pins were over it,
+and the flow's repairs did not work to it. A check of commit 0c8af5d from a
+clean checkout found, in both grades:
+
+- `karri_cmp:electrical:slew/func/slow_1p08V_125C`: 50 pins over; worst `clkbuf_r_1000/A` 0.4615 ns, `clkbuf_r_1013/A` 0.4603 ns
+- `karri_cmp:electrical:slew/func/typ_1p20V_25C`: 20 pins over; worst 0.3804 and 0.3792 ns
+- `karri_cmp:electrical:slew/func/fast_1p32V_m40C`: 8 pins over; worst 0.3294 and 0.3283 ns
+- the same in the shift and capture modes, and in `karri_cmp-140`
+
+`make clock-slew` (`scripts/clock_slew.py`, one session a mode and corner
+on sign-off's extraction, part of `make own-checks` and so of `make
+signoff`) now holds every clock pin to the SDC's limit. On the v13 database
+it gave the same worst pins and figures (69, 31 and 14 pins, counting 19, 11
+and 6 antenna diode inputs). The flow mends the tree to the limit
+(`flow/clock_slew.tcl`): drivers grow, long wires get repeaters halfway, and
+overloaded drivers are split, on the placement estimate after the tree is
+built and on the global routes after global routing, once before and once
+after the repairs and the antenna repair. Causes, trials and the
+calibration of the global route target are in `runs/clock_slew.rst`.
+
+On v14 (`make signoff` on a fresh clone of fdc843e), `make clock-slew`
+passed 12 of 12 sessions: no clock pin over 0.23 ns, worst 0.1759 ns at
+slow, 0.1128 ns at typical and 0.0903 ns at fast, in every mode of both
+grades. None of the items above is missed, so the known issues list none of
+them. `make clock-slew-fault` fails the check on v14 with the clock pin's
+first buffer swapped to `sg13g2_buf_1`.
+
+| Figure, v14 whole runs | 120 MHz grade | 140 MHz grade |
+|---|---|---|
+| Clock pins over 0.23 ns (`make clock-slew`) | 0 (worst 0.1759 ns at slow) | 0 |
+| Setup at slow | +1.503 ns | +0.313 ns |
+| Hold | +0.048 ns | +0.048 ns |
+| Port skew (listed as open) | **0.619 ns, not met** (v13 0.564) | the same |
+| Standard-cell power at full load (limit 30.4 mW at 120 MHz) | 29.863 mW (v13 29.160); clock network 10.550 mW | 34.707 mW, for information |
+| Idle and partial load (limits 15% and 58%) | 5.6% and 53.3% | -- |
+| Clock-pin slew at typical, electrical, IR, DRC, LVS | 103.5 ps; pass; 0.16%; pass; pass | 103.5 ps; pass; 0.19%; pass; pass |
+
+The repeaters cost 0.70 mW of standard-cell power at full load, which
+leaves 0.54 mW under the limit, and lane 0's input registers arrive
+0.055 ns further from the mean, so the open port skew item is further from
+its bar.
+
 ## Status
 
 Closed:
@@ -97,7 +151,10 @@ Closed:
   a lag bound that the specification derives. Every run prints its power
   window, and sign-off averages each workload's activity over it.
 - Constraints by mode with a reason beside every exception, with transition
-  limits (0.8 ns data, 0.23 ns clock) and the fanout limit of 8.
+  limits (0.8 ns data, 0.23 ns clock) and the fanout limit of 8. The timer
+  applies the 0.23 ns clock path limit to no pin, so sign-off's `electrical`
+  check does not judge it. The flow's clock slew repair works to it and
+  `make clock-slew` checks it (section Clock path slew).
 - Closure (`runs/closure.rst`). Wire parasitics are fitted to sign-off's
   extraction, and repair margins are derived from what differs. Clock nets
   are bounded, the port registers' branches are delayed to near the clock's
@@ -129,15 +186,21 @@ Closed:
   sof-error bit. It fails on `tests/faults/framer_missing_sof.patch`, a
   lane framer whose every pixel of such a run sets the bit again, which the
   top-level bench passes; sign-off's `faults` check applies the patch.
+- Clock path slew (section Clock path slew): the flow's repair and `make
+  clock-slew`, 12 of 12 on v14; it fails on v13, on v14a (86debb2, one pin
+  at 0.2428 ns) and on its bad input.
 - Release 1.0, release 1.1 and release 1.2 (see Release).
 
 Open, in `signoff/pending`:
 
 - `karri_cmp:clocks:port_skew/func/slow_1p08V_125C/clk`, in both grades:
-  lane 0's `unit_enable`, `input_stage.sof` and `input_stage.valid` are
-  clocked 0.564 ns before the port registers' mean arrival at slow, against
-  0.5 ns (3 of 211 over, v13). It is release 1.3 work (section Release 1.3
-  in progress).
+  lane 0's `unit_enable` and input registers are clocked 0.619 ns before the
+  port registers' mean arrival at slow, against 0.5 ns (4 of 211 over, v14;
+  v13 0.564 ns, 3 of 211). It is release 1.3 work (section Release 1.3 in
+  progress).
+
+Known issues: none. The clock path slew items of section Clock path slew
+are met on v14.
 
 These are noticed and left as they are:
 
@@ -160,6 +223,11 @@ These are noticed and left as they are:
 - The clock slew at typical rose from 61 to 107 ps (bar 150), because the
   tree's leaf buffers are now the smallest that meet 0.15 ns at slow.
 - Dynamic droop with the decap was not simulated.
+- Sign-off's `electrical` check does not judge the SDC's `-clock_path`
+  limit, because the timer applies it to no pin. `make clock-slew` stands
+  in for that part. No `tool:` row was added to `signoff/pending`, since
+  sign-off reports those items as passing and a pending row names a failing
+  item. Releases 1.0 to 1.2 were never checked against that limit.
 - Sign-off's coverage check gives 99.7% of lines and 99.4% of branches at
   this commit and at ad5593a (`--only coverage`; bar 90%), where the v12
   whole run gave 100%: the descriptor fill's case arms for a pop with two or
@@ -184,7 +252,7 @@ and its benches (`lock`, `design`, `bench`, `coverage`, `mutants`, `faults`),
 the frame start error bench (`make sof-bench`), the flow through global
 placement, `signoff run --early` on the placed database and
 the project's floorplan and scan check. `.ci/run` on a fresh clone of commit
-852bfe8 with an empty HOME passed in 12 minutes (728 s) on this machine,
+fdc843e with an empty HOME passed in 13 minutes (788 s) on this machine,
 beside a `make signoff` run.
 
     make signoff
@@ -196,7 +264,7 @@ checks, and fails unless both whole runs give SIGNOFF PASS (SIGNOFF OPEN
 fails it too). It also writes the clock
 power by kind (`make clock-power`), the hold delay cells by class
 (`make hold-cells`) and the port reference's distance from the mean
-(`make port-reference`). On release 1.2's layout it took 163 minutes (9,760 s).
+(`make port-reference`). The own checks include `make clock-slew`. On release 1.2's layout it took 163 minutes (9,760 s).
 Its time moves with the machine's load and with the layout, and
 `runs/release.rst` gives the time of each run.
 
