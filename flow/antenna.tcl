@@ -9,7 +9,16 @@ set ::clock_tree_built 1
 source $::env(KARRI_SDC)
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+source $::env(PROJECT_DIR)/flow/clock_lead.tcl
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 repair_clock_slew $::env(CLOCK_SLEW_ROUTED_NS) $::env(CLOCK_SLEW_REACH_UM) 6 routed
+
+# The repeaters and grown drivers make the branches behind them earlier, on
+# the port registers' branches too, which the tree's balance had placed near
+# the mean: place them again on the global routes, ahead of the repairs
+# (flow/clock_balance.tcl). A stage of sg13g2_buf_1 on a short net took 0.09
+# to 0.10 ns at slow in sign-off's timing of v14.
+balance_port_registers clk slow $::env(CLOCK_PORT_EARLY_NS) $::env(CLOCK_PORT_AIM_NS) 0.1 sg13g2_buf_1 4 routed clkport_grt
 
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -65,7 +74,21 @@ repair_antennas -iterations 5 -ratio_margin 35
 # (clkbuf_slew_64/A, whose route crosses the line buffer and bank rows).
 # What this pass changes gets its own antenna repair.
 repair_clock_slew $::env(CLOCK_SLEW_ROUTED_NS) $::env(CLOCK_SLEW_REACH_UM) 4 routed
-if {$::clock_slew_changes > 0} {
+set slew_changes $::clock_slew_changes
+
+# Place the port registers once more after this pass. Where that adds delay
+# cells, the paths from and to those registers get a setup and hold repair.
+set port_cells [balance_port_registers clk slow $::env(CLOCK_PORT_EARLY_NS) $::env(CLOCK_PORT_AIM_NS) 0.1 sg13g2_buf_1 4 routed clkport_final]
+if {$port_cells > 0} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.3 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+}
+if {$slew_changes > 0 || $port_cells > 0} {
   repair_antennas -iterations 5 -ratio_margin 35
 }
 check_placement -verbose
@@ -76,8 +99,6 @@ estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # Report the clock as the repair left it
-source $::env(PROJECT_DIR)/flow/clock_lead.tcl
-source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 report_sram_clock_lead
 report_register_latency slow
 report_register_latency fast

@@ -25,6 +25,17 @@ proc clock_port_of {net} {
 
 set ::clock_delay_index 0
 
+# A new delay cell's name. A later stage's session counts again from the
+# start, so names in use are skipped.
+proc clock_delay_name {prefix} {
+  set block [ord::get_db_block]
+  set name "${prefix}_[incr ::clock_delay_index]"
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL" || [$block findNet ${name}_gate_net] ne "NULL"} {
+    set name "${prefix}_[incr ::clock_delay_index]"
+  }
+  return $name
+}
+
 proc is_register {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
@@ -56,17 +67,22 @@ proc clock_children {inst} {
 
 # Mark the registers on the paths of the functional ports of the core clock:
 # those that the pixel inputs and out_ready reach, and those that reach the
-# stream outputs, through up to five cells of logic
-proc mark_port_registers {} {
+# stream outputs, through up to the given number of cells of logic less one
+# (the tree's balance after the tree takes 6; the port balance takes whole
+# cones, as sign-off counts port registers)
+proc mark_port_registers {{levels 6}} {
   array unset ::port_registers
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    set seen [dict create]
     if {[$bterm getIoType] eq "INPUT" && ([string match pix* $name] || $name eq "out_ready")} {
       set nets [list [$bterm getNet]]
-      for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+      for {set depth 0} {$depth < $levels && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
+          if {[dict exists $seen [$net getId]]} continue
+          dict set seen [$net getId] 1
           foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
@@ -87,9 +103,11 @@ proc mark_port_registers {} {
       }
     } elseif {[$bterm getIoType] eq "OUTPUT" && [string match out_* $name]} {
       set nets [list [$bterm getNet]]
-      for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+      for {set depth 0} {$depth < $levels && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
+          if {[dict exists $seen [$net getId]]} continue
+          dict set seen [$net getId] 1
           set driver [$net getFirstOutput]
           if {$driver eq "NULL"} continue
           set inst [$driver getInst]
@@ -159,14 +177,14 @@ proc clock_input {inst} {
 # Put a chain of small buffers ahead of a buffer's input, or behind a gate's
 # output, so that a chain on a gated branch is gated too and stops while
 # the gate is closed
-proc delay_clock_branch {inst stages master} {
+proc delay_clock_branch {inst stages master {prefix clkdelay}} {
   set block [ord::get_db_block]
   set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
   set pin [expr {$gate ? [clock_output $inst] : [clock_input $inst]}]
   set end_net [$pin getNet]
   $pin disconnect
   if {$gate} {
-    set net [odb::dbNet_create $block "clkdelay_[incr ::clock_delay_index]_gate_net"]
+    set net [odb::dbNet_create $block "[clock_delay_name $prefix]_gate_net"]
     $net setSigType CLOCK
     $pin connect $net
   } else {
@@ -174,7 +192,7 @@ proc delay_clock_branch {inst stages master} {
   }
   lassign [$inst getLocation] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set name "clkdelay_[incr ::clock_delay_index]"
+    set name [clock_delay_name $prefix]
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -275,4 +293,134 @@ proc delay_early_registers {clock_port corner share tolerance_ns stage_ns master
     puts "Clock balance: pass $pass, $added buffers ahead of [llength $roots] register subtrees"
     if {$added == 0} break
   }
+}
+
+# Put a chain of small buffers between a register's clock pin and its net,
+# beside the register
+proc delay_clock_pin {iterm stages master prefix} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  $iterm disconnect
+  lassign [[$iterm getInst] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name [clock_delay_name $prefix]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+  }
+  $iterm connect $net
+}
+
+# Hold the functional port registers near the registers' mean clock arrival,
+# the reference that sign-off holds them to within 0.5 ns at the slow corner.
+# The tree's balance (delay_early_registers) places them once, but every
+# later change of the tree moves them again: the clock slew repair grows
+# drivers and puts repeaters on long routes, which makes their branches
+# earlier. This runs on the global routes after each clock slew pass there
+# (flow/antenna.tcl), which come after every other change of the tree. It
+# does not run on the placement estimate after the tree: in a trial that
+# did (runs/port_skew.rst, T1), registers that it delayed there read up to
+# 0.403 ns after the mean on the global routes.
+#
+# A port register that arrives more than early_ns before the mean gets
+# stages of about stage_ns each, up to aim_ns before the mean: ahead of its
+# leaf's driver where every load of the leaf is such a register (behind a
+# gate's output, so that the chain is gated too), else ahead of its own
+# clock pin. Later registers are not moved: no cell makes a branch earlier
+# without moving the rest of the tree. Each pass is timed again, until none
+# is early. Returns the number of cells added.
+proc balance_port_registers {clock_port corner early_ns aim_ns stage_ns master_name passes wires prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  mark_port_registers 1000000
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    clock_slew_retime $wires
+    sta::worst_slack_cmd max
+    # The mean over every register of the clock, and the port registers'
+    # arrivals
+    set sum 0.0
+    set count 0
+    set arrival [dict create]
+    foreach inst [$block getInsts] {
+      if {![is_register $inst]} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {[clock_port_of $net] ne $clock_port} continue
+      set value [clock_arrival [sta::find_pin "[$inst getName]/CLK"] $corner]
+      if {$value eq ""} continue
+      set sum [expr {$sum + $value}]
+      incr count
+      if {[info exists ::port_registers([$inst getName])]} {
+        dict set arrival [$inst getName] $value
+      }
+    }
+    set mean [expr {$sum / $count}]
+    set least ""
+    set most ""
+    set early [dict create]
+    dict for {name value} $arrival {
+      set offset [expr {$value - $mean}]
+      if {$least eq "" || $offset < $least} { set least $offset }
+      if {$most eq "" || $offset > $most} { set most $offset }
+      if {$offset < -$early_ns} {
+        dict set early $name $value
+      }
+    }
+    puts [format "Port balance: pass %d (%s), %s mean %.3f ns at %s over %d registers, %d port registers from %+.3f to %+.3f ns, %d earlier than %.3f ns" \
+      $pass $wires $clock_port $mean $corner $count [dict size $arrival] $least $most [dict size $early] [expr {$mean - $early_ns}]]
+    if {$pass == $passes || [dict size $early] == 0} break
+
+    # Group the early registers by their clock net
+    set leaves [dict create]
+    dict for {name value} $early {
+      set inst [$block findInst $name]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    if {$wires eq "routed"} {
+      global_route -start_incremental
+    }
+    set added 0
+    set at_driver 0
+    set at_pin 0
+    dict for {net_name insts} $leaves {
+      set net [$block findNet $net_name]
+      set driver [$net getFirstOutput]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      set whole [expr {$driver ne "NULL" && [llength $loads] == [llength $insts] && [clock_output [$driver getInst]] ne "NULL"}]
+      if {$whole} {
+        # The latest of them sets the chain, so that none passes the aim
+        set latest [tcl::mathfunc::max {*}[lmap inst $insts {dict get $early [$inst getName]}]]
+        set stages [expr {max(1, int(floor(($mean - $aim_ns - $latest) / $stage_ns)))}]
+        delay_clock_branch [$driver getInst] $stages $master $prefix
+        incr added $stages
+        incr at_driver
+      } else {
+        foreach inst $insts {
+          set value [dict get $early [$inst getName]]
+          set stages [expr {max(1, int(floor(($mean - $aim_ns - $value) / $stage_ns)))}]
+          delay_clock_pin [$inst findITerm CLK] $stages $master $prefix
+          incr added $stages
+          incr at_pin
+        }
+      }
+    }
+    puts "Port balance: pass $pass ($wires), $added cells ahead of $at_driver leaf drivers and $at_pin register clock pins"
+    incr total $added
+    detailed_placement
+    if {$wires eq "routed"} {
+      global_route -end_incremental
+    }
+  }
+  return $total
 }

@@ -87,6 +87,15 @@ export CLOCK_SLEW_ROUTED_NS = 0.16
 # Register branches that arrive early are delayed up to the arrival below which
 # this share of the core registers lie (flow/clock_balance.tcl)
 export CLOCK_BALANCE_SHARE = 0.9
+# Functional port registers that arrive more than CLOCK_PORT_EARLY_NS before the
+# registers' mean at the slow corner are delayed toward CLOCK_PORT_AIM_NS before
+# it, after every change of the tree (flow/clock_balance.tcl). On the v14
+# database, sign-off's offset from the mean of the 211 port registers read
+# 0.039 ns earlier than the global routes' estimate on average, and at most
+# 0.230 ns earlier (runs/port_skew.rst): 0.2 + 0.23 stays under sign-off's
+# 0.5 ns.
+export CLOCK_PORT_EARLY_NS = 0.2
+export CLOCK_PORT_AIM_NS = 0.1
 # Margins from the correlation of the global routes' estimate with sign-off's
 # extraction (runs/rc_correlation.rst): with the fitted layer values, 95% of
 # the worst 160 paths read at most 0.15 ns better in the estimate
