@@ -513,6 +513,23 @@ Sign-off holds every port register within 0.5 ns of it. The pixel input
 registers sit behind one gate beside the pins and arrive early, and the
 balance step brings them up to the target with the other early branches.
 
+The clock slew repair changes the tree after that, and each repeater or
+grown driver makes the branches behind it earlier. The flow therefore places
+the functional port registers again on the global routes, after each clock
+slew pass there (``balance_port_registers`` in ``flow/clock_balance.tcl``,
+called from ``flow/antenna.tcl``). The port registers are the whole cones
+from ``pix*`` and ``out_ready`` to register data inputs and from registers to
+``out_*``. One that arrives more than 0.2 ns before the mean of all core
+registers at slow gets a chain of ``sg13g2_buf_1`` that brings it no later
+than 0.1 ns before the mean: ahead of its leaf's driver where every load of the leaf is such a
+register, otherwise ahead of its own clock pin. Sign-off's offsets from the
+mean read at most 0.23 ns earlier than the global routes' on v14, which
+keeps such a register inside the 0.5 ns bar. Cells added after the last
+pass get a setup and hold repair and an antenna repair. The step does not
+run on the placement estimate: in a trial that ran it there, registers that
+it delayed read up to 0.403 ns after the mean on the global routes
+(``runs/port_skew.rst``).
+
 Scan chains
 -----------
 

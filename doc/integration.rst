@@ -616,21 +616,22 @@ sign-off does both.
 Open items
 ----------
 
-The 140 MHz grade is not signed off yet. Release 1.3's database (v13) missed
-the port skew in both grades (0.564 ns against 0.5 at slow), so the views to
-integrate stay those of release 1.2, whose timing views also hold for the
-140 MHz grade's constraints only once a 1.3 database passes. The views of
-release 1.2 come from the v12 routed database (``make signoff`` on a fresh
-clone of commit f932d6e), whose whole sign-off run gave SIGNOFF PASS. The power section gives v12's figures. The readings of the
-views back (``make read-views``), the supply and pin figures and the decap
-and IR tables elsewhere in this guide were taken on release 1.1's v11
-database and were not repeated on v12. The outline, pins, macros, grid and
-RTL are the same in both. Points to know, none of them a miss:
+Release 1.3 signs off both grades on one database, v15 (``make signoff``
+on a fresh clone of commit 26f0a7d, SIGNOFF PASS at ``karri_cmp`` and at
+``karri_cmp-140``). The views to integrate are those that ``make signoff``
+writes from it into ``build/views/``, with one SDC per mode, the 140 MHz
+grade's func mode among them. ``make read-views`` in that run read every view back
+with status 0. The power section gives v12's figures, and the readings of
+the views back, the supply and pin figures and the decap and IR tables
+elsewhere in this guide were taken on release 1.1's v11 database and were
+not repeated on v12 or v15. The outline, pins, macros and grid are the same
+in all three; the RTL changed at release 1.3 without moving a register
+(``runs/rtl_freeze.rst``). Points to know, none of them a miss:
 
-- Setup slack is +0.585 ns at slow (lane 3's quantizer into its
-  predictor), and hold slack +0.016 ns at fast on a scan hop in the ring
-  node, both read on the block alone with sign-off's extraction (v12); flat
-  timing at the top was not run here.
+- Setup slack is +1.508 ns at slow at 120 MHz and +0.318 ns at 140 MHz, and
+  hold slack +0.044 ns at fast (lane 3's ``input_stage.sof`` into its
+  framer), all read on the block alone with sign-off's extraction (v15);
+  flat timing at the top was not run here.
 - The block's decap (2.44 nF in 73,287 cells in v12, 2.34 nF in 70,484 in
   v11) is the gate capacitance of its decap cells; the dynamic droop of the
   supply was not simulated. Static IR drop on v12 is 0.13% on ``VDD`` and

@@ -104,3 +104,71 @@ Trials
        one repeater, and the last balance found none early (-0.160 to
        +0.187 ns). At the end of the stage: setup +0.25 ns, hold +0.10 ns
        (v14: +0.27 and +0.10), no clock pin over 0.16 ns.
+
+Whole run (v15)
+---------------
+
+``make signoff`` on a fresh clone of commit 26f0a7d, with ``build/`` a link
+to a new empty folder under /var/cache and the clone unchanged for the whole
+run, took 9,915 s and exited 0. Its tree database was byte for byte v14's
+(``4_cts.odb``, the same MD5), and its global route stage printed the same
+balance lines as T2. Both whole runs gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 960 s
+   SIGNOFF PASS karri_cmp: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF PASS karri_cmp-140: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+   pass port_skew/func/slow_1p08V_125C/clk: 0.27991 ns (at most 0.5),
+        g_lane[3].lane_inst/input_stage.pixel[3]$_DFF_PN0_/CLK at 2.468, mean 2.748; 0 of 211 port registers over
+
+The ``lock`` check had nothing to compare in the clone's folder; it runs in
+the release runs (``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, v15 against v14)
+     - v14 (fdc843e)
+     - v15 (26f0a7d)
+   * - Port skew at slow, 120 and 140 MHz
+     - 0.619 ns, 4 of 211 over
+     - 0.280 ns, 0 of 211 over
+   * - Port registers' offset from the mean at slow
+     - -0.619 to +0.172 ns
+     - -0.280 to +0.170 ns
+   * - Lane 0's ``unit_enable``, ``input_stage.sof``, ``input_stage.valid``
+     - -0.619 ns
+     - -0.104, -0.103, -0.103 ns
+   * - Setup at slow, 120 / 140 MHz
+     - +1.503 / +0.313 ns
+     - +1.508 / +0.318 ns
+   * - Hold (fast)
+     - +0.048 ns
+     - +0.044 ns
+   * - Clock pins over 0.23 ns (``make clock-slew``, 12 sessions)
+     - 0, worst 0.1759 ns at slow
+     - 0, worst 0.1774 ns at slow
+   * - Standard-cell power at full load, 120 MHz (limit 30.4 mW)
+     - 29.863 mW, clock network 10.550
+     - 29.903 mW, clock network 10.595
+   * - Idle, partial load at 120 MHz (limits 15%, 58%)
+     - 5.6%, 53.3%
+     - 5.7% (1.700 mW), 53.3% (15.947 mW)
+   * - Hold delay cells (``make hold-cells``)
+     - 379
+     - 375
+   * - Clock-pin slew at typical, IR drop
+     - 103.5 ps, 0.16%
+     - 102.7 ps, 0.16% on VDD and 0.14% on VSS
+
+The earliest port registers are now lane 3's pixel input registers, 0.280
+ns before the mean; the balance left them alone, since the global routes
+placed them 0.2 ns or less before it. Standard-cell power at full load is
+0.040 mW above v14's.
+
+The port register ECO (``make eco-port-skew``, ``flow/eco_port_skew.tcl``)
+was written for the v13 database of commit 6286557, where its detailed
+routing stops with DRT-1010. This layout does not need it. It stays in the
+tree, outside ``make signoff`` and CI.

@@ -642,3 +642,36 @@ table explain the runs that decided something.
      - 0
      - 0; DRC and LVS pass at sign-off
      - not recorded
+   * - T1 of the port register balance: also on the placement estimate
+       after the tree (port skew record)
+     - dc35964 before its commit
+     - global route, stopped in the repair after the first clock slew pass;
+       port registers -0.192 to +0.403 ns of the mean there
+     - +0.12 after the tree
+     - not recorded
+     - +0.09 after the tree
+     - not recorded
+     - --
+     - not recorded
+   * - T2 of the port register balance: global route only, from v14's tree
+       database (port skew record)
+     - dc35964
+     - global route; port registers -0.160 to +0.187 ns of the mean at slow
+       (v14: -0.656 to +0.165)
+     - +0.25
+     - not recorded
+     - +0.10
+     - 0
+     - --
+     - not recorded
+   * - v15: make signoff from a fresh clone, port registers placed again on
+       the global routes (port skew record)
+     - 26f0a7d
+     - detailed route, fill, final report; both whole runs SIGNOFF PASS
+       (port skew 0.280 ns); ``make clock-slew`` 12 of 12
+     - +1.508 (120 MHz), +0.318 (140 MHz) at sign-off
+     - 0
+     - +0.044 at sign-off
+     - 0
+     - 0; DRC and LVS pass at sign-off
+     - 822,146 um2 (sign-off's cell area)

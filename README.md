@@ -6,89 +6,73 @@ each against its noise class, codes it with a context-adaptive Rice coder and
 sends length-headed packets on one 64-bit valid/ready stream, while a rate
 loop moves the quantizer step row by row to fit the optical link. It is one
 flat block, `karri_cmp`, on IHP SG13G2, with eight two-port SRAM macros,
-38,166 logic cells at `CONTEXTS` = 8 and 2.44 nF of decap. Release 1.3,
-in progress, adds a 140 MHz speed grade on the same layout (section Release
-1.3 in progress below). It is not signed off yet.
+40,587 cells in the synthesized netlist at `CONTEXTS` = 8 and 2.44 nF of decap. Release 1.3 signs
+off one routed database in two speed grades: 120 MHz (`karri_cmp`) and
+140 MHz (`karri_cmp-140`, the core clock at 7.143 ns in the func mode and
+nothing else changed).
 
 ![Routed block](runs/images/karri_cmp_route.png)
 
-The block is **signed off** at release 1.2. One `make signoff` on a fresh
-clone of commit f932d6e, with `build/` a link to an empty folder and the
-clone unchanged for the whole run, gave **SIGNOFF PASS** at `karri_cmp`
-(30 checks passed, and frozen, rebuilt, levels and record, which wrote
-`runs/signoff.csv`, had nothing to judge). This is the v12 run of
-`runs/clock_power.rst`, and every figure below comes from it unless its row
-says otherwise. The figures that are not targets are kept in
-`runs/release.rst`.
-
-| Target (specification) | Measured | Run |
-|---|---|---|
-| 120 MHz at slow_1p08V_125C with 5% OCV, setup | +0.585 ns (lane 3's quantizer into its predictor), met in every mode and corner | whole run, v12 |
-| Hold at slow, typical and fast | +0.016 ns worst (fast corner, a scan hop in the ring node), met in every mode and corner | whole run, v12 |
-| Port registers within 0.5 ns of the clock's mean arrival | 0.353 ns at slow (0 of 209 port registers over); clock slew 107 ps at typical against 150 | whole run, v12 |
-| Transition, capacitance and fanout limits | 0 pins over in sign-off's check; worst data transition 0.745 ns at a scan input (limit 0.8), worst capacitance 47.3 of 64 fF, fanout 8 of 8. Sign-off's check does not judge the SDC's 0.23 ns clock path limit, which was not checked on v12 (section Clock path slew) | whole run, v12 |
-| Starting utilization 52%, outline fixed at RTL freeze | 2,207.52 x 1,379.70 um (3.0457 mm2, north edge 1.600 times the depth) | whole run, v12 (goals), `runs/rtl_freeze.rst` |
-| Static IR drop within 3% per rail | 0.13% on VDD, 0.12% on VSS | whole run, v12 |
-| Idle standard-cell power at most 15% of full load | 4.4% (1.270 of 28.977 mW) over the idle spell alone | `--only power` runs in `make signoff`, v12 |
-| Partial load at most 58% of full load | 52.5% (15.201 of 28.977 mW) | the same |
-| At least 90% of flops behind clock gates | 99.6% (6,904 of 6,931 flops) | `make gate-share` in `make signoff`, v12 |
-| Throughput, one frame in 32,768 cycles | 32,768, the sustained frame period over eight frames | bench workload, whole run, v12 |
-| Input register to bank write at most 13 cycles | 10 cycles (11 for the second of two words) | `doc/interface.rst` |
-| Planned about 32,000 standard cells, CONTEXTS 8 to 24 | 40,602 cells in the synthesized netlist, 38,166 of them logic cells, buffers and ties aside, at CONTEXTS = 8, the smallest legal value (the reasons are in `runs/sizing.rst`). The locked `cells` figure of 64,000 is a ceiling at twice that estimate, not a planned count, and the size check allows 1.5 times the figure (96,000) | whole run, v12 (`size`) |
-| Bench, mutants, coverage, gate simulation | 16 of 16 bench items; mutants 30 of 30 and 20 of 20; 100% of lines and branches; 24 of 24 gate simulations | whole run, v12 |
-| DRC and LVS (IHP decks, no waiver) | DRC 0 violations (2,952 s, decap cells included); LVS 11 of 11 | whole run, v12 |
-| Release 1.2: standard-cell power at full load at most 33.8 mW | 28.977 mW (release 1.1: 42.238) | whole run, v12 (`power`) |
-| Release 1.2: clock network at most 60% of release 1.1's 22.678 mW | 9.693 mW, 42.7% | the same |
-| Release 1.2: fewer hold delay cells than release 1.1 (1,756) | 314 (113 on scan shift hops, 92 functional, 55 at output ports, 18 on macro inputs, 36 on paths no mode times) | `make hold-cells` in `make signoff`, v12 |
-
-## Release 1.3 in progress
-
-Release 1.3 adds a 140 MHz speed grade on the same layout: the variant
-`karri_cmp-140` (`-D grade=-140`) of the sign-off configuration runs `clk`
-at 7.143 ns in the func mode and changes nothing else, and the flow repairs
-to it (`runs/speed_grade.rst`). One `make signoff` on a fresh clone of
-commit 6286557 (v13) built the database and judged both grades on it. It is
-**not signed off**: both whole runs find lane 0's input registers 0.564 ns
-before the registers' mean clock arrival at slow, where the specification
-allows 0.5 ns. The port register ECO that would delay their clocks
-(`make eco-port-skew`) finds those three registers, but its in-place routing
-stops with DRT-1010 on this database. The item is listed in `signoff/pending`
-with its figure, so a whole run reports it as open, and it is still unmet.
-Release 1.2 stays the signed-off release, and `make signoff` at this commit
-fails, since only SIGNOFF PASS is signed off. One `make signoff` on a fresh
-clone of 852bfe8, with the item listed, rebuilt the same database and
-measured the same 0.564 ns. Both whole runs ended with SIGNOFF OPEN, the own
-checks and the views' read-back passed, and the target exited non-zero after
-7,802 s (`runs/speed_grade.rst`).
-
-The clock path slew repair (section Clock path slew) rebuilt the database
-as v14, in one `make signoff` on a fresh clone of commit fdc843e (8,981 s).
-Both whole runs again gave SIGNOFF OPEN, 28 passed and `clocks` open on the
-same item, now **0.619 ns** (4 of 211 port registers over), and the target
-exited non-zero. The v14 figures are in the table of that section and in
-`runs/clock_slew.rst`; the table below is v13's.
+The block is **signed off** at release 1.3 in both grades. One `make
+signoff` on a fresh clone of commit 26f0a7d, with `build/` a link to a new
+empty folder and the clone unchanged for the whole run, built the v15
+database and gave **SIGNOFF PASS** at `karri_cmp` and at `karri_cmp-140`
+(29 checks passed in each; lock, frozen, rebuilt, levels and record had
+nothing to judge there, and the release runs judge lock and record). The
+own checks and the views' read-back passed, and the target exited 0 after
+9,915 s. Every figure below comes from that run unless its row says
+otherwise; the picture above was drawn from its GDS (`make picture`). The
+release runs and the figures that are not targets are in `runs/release.rst`.
 
 | Target (specification) | 120 MHz grade (`karri_cmp`) | 140 MHz grade (`karri_cmp-140`) |
 |---|---|---|
-| Setup at slow_1p08V_125C with 5% OCV | +1.441 ns (lane 3's multiply; release 1.2: +0.585) | +0.251 ns (the same path) |
-| Hold in every mode at slow, typical and fast | +0.061 ns (shift, fast) | +0.061 ns (func, fast) |
-| Port registers within 0.5 ns of the mean arrival | **0.564 ns, not met** (lane 0's `unit_enable`, `input_stage.sof` and `input_stage.valid`, 3 of 211) | the same registers, not met |
-| Full-load standard-cell power at 120 MHz at most 30.4 mW | 29.160 mW (43.758 mW in all less 14.599 mW in the SRAMs; clock network 9.828 mW) | at 140 MHz, for information: 33.889 mW (50.745 mW in all) |
-| Clock slew, electrical limits, IR, DRC, LVS | 106.6 ps at typical; pass; 0.16%; pass; pass | 106.6 ps; pass; 0.19%; pass; pass |
-| Verdict of the whole run | SIGNOFF FAIL (29 passed, clocks failed); SIGNOFF OPEN (28 passed, clocks open) at 852bfe8 | the same |
+| Setup at slow_1p08V_125C with 5% OCV | +1.508 ns, met in every mode and corner | +0.318 ns |
+| Hold at slow, typical and fast | +0.044 ns worst (fast corner, lane 3's `input_stage.sof` into its framer), met in every mode and corner | the same |
+| Port registers within 0.5 ns of the clock's mean arrival | 0.280 ns at slow (0 of 211 over; lane 3's pixel input registers); clock-pin slew 102.7 ps at typical against 150 | the same |
+| Transition, capacitance and fanout limits | 0 pins over in sign-off's check; worst data transition 0.698 ns (limit 0.8), worst capacitance 60.85 of 64 fF, fanout 8 of 8. The SDC's 0.23 ns clock path limit, which sign-off's check does not judge: no clock pin over it, worst 0.1774 ns at slow (`make clock-slew`, 12 of 12 sessions) | the same |
+| Starting utilization 52%, outline fixed at RTL freeze | 2,207.52 x 1,379.70 um (3.0457 mm2, north edge 1.600 times the depth) | the same |
+| Static IR drop within 3% per rail | 0.16% on VDD, 0.14% on VSS | the same |
+| Standard-cell power at full load at most 30.4 mW at 120 MHz | 29.903 mW (44.501 mW in all less 14.598 mW in the SRAMs; clock network 10.595 mW) | at 140 MHz, for information: 34.754 mW |
+| Idle at most 15% and partial load at most 58% of full load | 5.7% (1.700 mW) and 53.3% (15.947 mW) | 5.7% (1.967 mW) and 53.2% (18.496 mW) |
+| At least 90% of flops behind clock gates | 99.6% (6,904 of 6,931 flops, `make gate-share`) | the same |
+| Throughput, one frame in 32,768 cycles | 32,768, the sustained frame period over eight frames | the same, at 7.143 ns |
+| Input register to bank write at most 13 cycles | 10 cycles (11 for the second of two words), `doc/interface.rst` | the same |
+| Planned about 32,000 standard cells, CONTEXTS 8 to 24 | 40,587 cells in the synthesized netlist at CONTEXTS = 8, the smallest legal value (38,166 logic cells at release 1.2, buffers and ties aside; the reasons are in `runs/sizing.rst`). The locked `cells` figure of 64,000 is a ceiling at twice that estimate, not a planned count, and the size check allows 1.5 times the figure (96,000) | the same netlist |
+| Bench, mutants, coverage, gate simulation | 16 of 16 bench items; mutants 30 of 30 and 20 of 20; 99.7% of lines and 99.4% of branches (bar 90%); 24 of 24 gate simulations | the same |
+| DRC and LVS (IHP decks, no waiver) | DRC pass (3 of 3 items); LVS 11 of 11 | the same |
+| Hold delay cells (release 1.2: 314) | 375 (`make hold-cells`: 143 functional, 117 on scan shift hops, 51 at output ports, 16 on macro inputs, 48 on paths no mode times) | the same database |
 
-Every figure in this table is from the v13 whole runs of that `make
-signoff`, except the verdict at 852bfe8, which is from the run named above
-(`runs/speed_grade.rst`). Idle and partial load at 120 MHz are
-1.338 mW (4.6%) and 15.285 mW (52.4%) of standard-cell power, within 15%
-and 58%, and at 140 MHz the three workloads give 33.889, 1.545 and 17.727
-mW. The stricter antenna reading of the v13 GDS gives a worst
-cumulative ratio of 200.3 on a net without a diode, four gate polygons over
-200 and none over 220, which the sign-off command's notes for this kit
-allow (`runs/antenna_strict.rst`). The new check of the grid's DC current
-density against the SG13G2 Process Specification, section Maximum Current
-Densities, passes on v13 at 20% of the limit at most
-(`runs/current_density.rst`).
+## Release 1.3
+
+Release 1.3 adds the 140 MHz grade on the same layout. The variant
+`karri_cmp-140` (`-D grade=-140`) of the sign-off configuration runs `clk`
+at 7.143 ns in the func mode; the flow repairs to it, and two modules were
+restructured without moving a register (`runs/speed_grade.rst`,
+`runs/rtl_freeze.rst`). Since release 1.2 the flow also holds every clock pin
+to the SDC's clock path limit (section Clock path slew), and places the port
+registers again after that repair (section Port registers).
+
+## Port registers
+
+The specification holds every functional port register within 0.5 ns of
+the core clock's mean arrival at slow. The tree's balance places the port
+registers once after the tree is built, and the clock slew repair then
+changed the tree on the global routes: its repeaters and grown drivers made
+lane 0's input registers earlier, 0.619 ns before the mean on v14 (0.564 on
+v13). The flow now places the port registers again on the global routes
+after each clock slew pass there (`balance_port_registers` in
+`flow/clock_balance.tcl`, from `flow/antenna.tcl`): one more than 0.2 ns
+before the mean gets a chain of `sg13g2_buf_1` that brings it to no later
+than 0.1 ns before it. On v15 it added 31 cells, and sign-off reads 0.280 ns
+(0 of 211 over), with lane 0's registers 0.103 ns before the mean. The cause,
+the calibration of the global routes against sign-off, the trials and the
+whole run are in `runs/port_skew.rst`.
+
+`make eco-port-skew` (`flow/eco_port_skew.tcl`), the routed-database ECO
+that was to delay those registers, was written for the v13 database of
+commit 6286557, where its detailed routing stops with DRT-1010. The v15
+layout does not need it; it stays in the tree, outside `make signoff` and
+CI.
 
 ## Clock path slew
 
@@ -115,27 +99,14 @@ built and on the global routes after global routing, once before and once
 after the repairs and the antenna repair. Causes, trials and the
 calibration of the global route target are in `runs/clock_slew.rst`.
 
-On v14 (`make signoff` on a fresh clone of fdc843e), `make clock-slew`
-passed 12 of 12 sessions: no clock pin over 0.23 ns, worst 0.1759 ns at
-slow, 0.1128 ns at typical and 0.0903 ns at fast, in every mode of both
+On v15 (`make signoff` on a fresh clone of 26f0a7d), `make clock-slew`
+passed 12 of 12 sessions: no clock pin over 0.23 ns, worst 0.1774 ns at
+slow, 0.1158 ns at typical and 0.0931 ns at fast, in every mode of both
 grades. None of the items above is missed, so the known issues list none of
-them. `make clock-slew-fault` fails the check on v14 with the clock pin's
-first buffer swapped to `sg13g2_buf_1`.
-
-| Figure, v14 whole runs | 120 MHz grade | 140 MHz grade |
-|---|---|---|
-| Clock pins over 0.23 ns (`make clock-slew`) | 0 (worst 0.1759 ns at slow) | 0 |
-| Setup at slow | +1.503 ns | +0.313 ns |
-| Hold | +0.048 ns | +0.048 ns |
-| Port skew (listed as open) | **0.619 ns, not met** (v13 0.564) | the same |
-| Standard-cell power at full load (limit 30.4 mW at 120 MHz) | 29.863 mW (v13 29.160); clock network 10.550 mW | 34.707 mW, for information |
-| Idle and partial load (limits 15% and 58%) | 5.6% and 53.3% | -- |
-| Clock-pin slew at typical, electrical, IR, DRC, LVS | 103.5 ps; pass; 0.16%; pass; pass | 103.5 ps; pass; 0.19%; pass; pass |
-
-The repeaters cost 0.70 mW of standard-cell power at full load, which
-leaves 0.54 mW under the limit, and lane 0's input registers arrive
-0.055 ns further from the mean, so the open port skew item is further from
-its bar.
+them. `make clock-slew-fault` fails the check with the clock pin's first
+buffer swapped to `sg13g2_buf_1` (run on v14, `runs/own_checks.rst`). The
+repair's repeaters raised full-load standard-cell power by 0.70 mW from v13
+to v14 (29.160 to 29.863 mW); v15 reads 29.903 mW, 0.50 mW under the limit.
 
 ## Status
 
@@ -187,25 +158,22 @@ Closed:
   lane framer whose every pixel of such a run sets the bit again, which the
   top-level bench passes; sign-off's `faults` check applies the patch.
 - Clock path slew (section Clock path slew): the flow's repair and `make
-  clock-slew`, 12 of 12 on v14; it fails on v13, on v14a (86debb2, one pin
-  at 0.2428 ns) and on its bad input.
-- Release 1.0, release 1.1 and release 1.2 (see Release).
+  clock-slew`, 12 of 12 on v14 and on v15; it fails on v13, on v14a
+  (86debb2, one pin at 0.2428 ns) and on its bad input.
+- Port skew (section Port registers): 0.280 ns at slow in both grades on
+  v15, against 0.5 (v14 0.619 ns). `signoff/pending` is gone, since nothing
+  fails.
+- Release 1.0, release 1.1, release 1.2 and release 1.3 (see Release).
 
-Open, in `signoff/pending`:
-
-- `karri_cmp:clocks:port_skew/func/slow_1p08V_125C/clk`, in both grades:
-  lane 0's `unit_enable` and input registers are clocked 0.619 ns before the
-  port registers' mean arrival at slow, against 0.5 ns (4 of 211 over, v14;
-  v13 0.564 ns, 3 of 211). It is release 1.3 work (section Release 1.3 in
-  progress).
-
-Known issues: none. The clock path slew items of section Clock path slew
-are met on v14.
+Open: nothing. Known issues: none.
 
 These are noticed and left as they are:
 
-- Hold slack is +0.016 ns, on a scan hop in the ring clock's domain at the
-  fast corner, whose tree the flow's stock builder still builds.
+- Hold slack is +0.044 ns at the fast corner (v15), from lane 3's
+  `input_stage.sof` into its framer's `frame_mark`.
+- Sign-off counts 211 port registers; the flow's port balance works on the
+  181 of them in the port cones (`runs/port_skew.rst`). The other 30 lay
+  within 0.17 ns of the mean on v14 and are not moved.
 - A stricter antenna reading of the v12 GDS than the kit's deck gives
   (every net with a diode left out, the rest judged without protection), run
   by hand and not a sign-off check, found two cells over the limit of 200
@@ -213,24 +181,28 @@ These are noticed and left as they are:
   `pix0_data[15]` beside their pins) and none over 220. The sign-off
   command's notes for this kit allow a ratio of up to 220 in this reading,
   and the earlier aim of 90% of the limit is withdrawn
-  (`runs/antenna_strict.rst`). Sign-off's `antenna` check passes.
-- The flow now reads the constraints again before the repair after global
-  routing. Its port budget reference register lies 31.8 ps before the
-  registers' mean at slow at sign-off (the ring clock's 4.1 ps after it),
-  against 122.5 and 100.0 ps before it in release 1.1 (`make
+  (`runs/antenna_strict.rst`). Sign-off's `antenna` check passes. That
+  reading was not repeated on v15.
+- The flow reads the constraints again before the repair after global
+  routing. Its port budget reference register lies 59.3 ps after the
+  registers' mean at slow at sign-off on v15 (the ring clock's 20.1 ps
+  after it), against 122.5 and 100.0 ps before it in release 1.1 (`make
   port-reference`, `runs/port_reference.rst`). Sign-off picks its own
   reference at each corner.
-- The clock slew at typical rose from 61 to 107 ps (bar 150), because the
-  tree's leaf buffers are now the smallest that meet 0.15 ns at slow.
+- The clock slew at typical is 102.7 ps on v15 (bar 150; 61 ps in release
+  1.1), because the tree's leaf buffers are the smallest that meet 0.15 ns
+  at slow.
 - Dynamic droop with the decap was not simulated.
+- The integration guide's read-back section and its supply, decap and IR
+  tables still give release 1.1's (v11) figures; `make read-views` in the
+  v15 run read every view back with status 0.
 - Sign-off's `electrical` check does not judge the SDC's `-clock_path`
   limit, because the timer applies it to no pin. `make clock-slew` stands
   in for that part. No `tool:` row was added to `signoff/pending`, since
   sign-off reports those items as passing and a pending row names a failing
   item. Releases 1.0 to 1.2 were never checked against that limit.
-- Sign-off's coverage check gives 99.7% of lines and 99.4% of branches at
-  this commit and at ad5593a (`--only coverage`; bar 90%), where the v12
-  whole run gave 100%: the descriptor fill's case arms for a pop with two or
+- Sign-off's coverage check gives 99.7% of lines and 99.4% of branches in
+  the v15 whole runs (bar 90%), where the v12 whole run gave 100%: the descriptor fill's case arms for a pop with two or
   three words added (`rtl/lane_descriptor_fifo.sv`, lines 130 and 131),
   added by the release 1.3 rewrite at 422b4f0, are not reached by either
   bench.
@@ -264,7 +236,7 @@ checks, and fails unless both whole runs give SIGNOFF PASS (SIGNOFF OPEN
 fails it too). It also writes the clock
 power by kind (`make clock-power`), the hold delay cells by class
 (`make hold-cells`) and the port reference's distance from the mean
-(`make port-reference`). The own checks include `make clock-slew`. On release 1.2's layout it took 163 minutes (9,760 s).
+(`make port-reference`). The own checks include `make clock-slew`. On release 1.3's layout (v15) it took 165 minutes (9,915 s).
 Its time moves with the machine's load and with the layout, and
 `runs/release.rst` gives the time of each run.
 
