@@ -473,15 +473,187 @@ What changed from 1.1
 The RTL, the outline, the pins, the macro placement and the function are
 those of 1.1.
 
-Release 1.3, not released
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 (the 140 MHz grade) is not released. Its ``make signoff`` at
-commit 6286557 (v13) gave SIGNOFF FAIL for both grades on one item, the
-port skew at slow (0.564 ns against 0.5, three of lane 0's input registers),
-and the port register ECO did not route (``runs/speed_grade.rst``). No
-release run was made and no tag ``v1.3`` exists. ``runs/signoff.csv`` keeps
-release 1.2's figures, since a failing run is no baseline for the record.
+Release 1.3 is the commit that the annotated tag ``v1.3`` names. It signs
+off one routed database in two speed grades: 120 MHz (``karri_cmp``) and
+140 MHz (``karri_cmp-140``, ``-D grade=-140``, the core clock at 7.143 ns in
+the func mode and nothing else changed).
+
+Sign-off and release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the v15 routed database of ``runs/port_skew.rst``: ``make
+signoff`` on a fresh clone of commit 26f0a7d with ``build/`` a link to a new
+empty folder, unchanged for the whole run (9,915 s, exit 0). Both whole runs
+gave SIGNOFF PASS (29 checks passed each; lock had no ``../shared/lock`` to
+compare beside that clone, and record wrote ``runs/signoff.csv``), and
+commit a3f8eef holds that file. The release runs below were made on the
+same database from a fresh clone of a3f8eef placed where the lock is found,
+with its ``build/`` a link to the same folder.
+
+.. code-block:: text
+
+   signoff run signoff/karri_cmp.toml -j 8 --release \
+       -D final=build/flow/results/ihp-sg13g2/karri_cmp/base --out build/signoff/release
+   signoff run signoff/karri_cmp.toml -j 4 --release -D grade=-140 \
+       -D final=build/flow/results/ihp-sg13g2/karri_cmp/base --out build/signoff/release-140
+
+The 120 MHz run took 21 minutes (1,237 s), beside the 140 MHz one, and
+gave SIGNOFF PASS with 31 checks passed, lock (3 of 3) and record (19 of 19
+figures within their tolerance of ``runs/signoff.csv``) among them. The
+tool's lines, notes left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 23 s
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  bench        16 of 16 items passed, 336 s
+   PASS  antenna      1 of 1 items passed, 375 s
+   PASS  placement    3 of 3 items passed, 375 s
+   PASS  crossings    9 of 9 items passed, 390 s
+   PASS  parasitics   3 of 3 items passed, 500 s
+   PASS  electrical   28 of 28 items passed, 501 s
+   PASS  corners      15 of 15 items passed, 501 s
+   PASS  slack        57 of 57 items passed, 501 s
+   PASS  grid         7 of 7 items passed, 700 s
+   PASS  rtl          6 of 6 items passed, 755 s
+   PASS  drc          3 of 3 items passed, 767 s
+   PASS  power        4 of 4 items passed, 785 s
+   PASS  coverage     3 of 3 items passed, 816 s
+   PASS  constrained  26 of 26 items passed, 841 s
+   PASS  exceptions   3 of 3 items passed, 841 s
+   PASS  clocks       24 of 24 items passed, 841 s
+   PASS  sdc          33 of 33 items passed, 842 s
+   PASS  gatesim      24 of 24 items passed, 918 s
+   PASS  macros       11 of 11 items passed, 943 s
+   PASS  lvs          11 of 11 items passed, 956 s
+   PASS  routing      6 of 6 items passed, 983 s
+   PASS  mutants      2 of 2 items passed, 1049 s
+   PASS  ir           2 of 2 items passed, 1144 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 87 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS karri_cmp: 31 passed; not applicable: frozen, rebuilt, levels
+
+The 140 MHz run took 36 minutes (2,188 s) on four threads, its first 21
+minutes beside the 120 MHz run and the rest beside ``.ci/run``, and gave
+SIGNOFF PASS with 31 checks passed, lock and record (19 of 19) among them:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    6 of 6 items passed, 25 s
+   PASS  routing      6 of 6 items passed, 936 s
+   PASS  crossings    9 of 9 items passed, 951 s
+   PASS  equiv        6 of 6 items passed, 1298 s
+   PASS  lvs          11 of 11 items passed, 1577 s
+   PASS  parasitics   3 of 3 items passed, 1611 s
+   PASS  electrical   28 of 28 items passed, 1612 s
+   PASS  corners      15 of 15 items passed, 1613 s
+   PASS  slack        57 of 57 items passed, 1614 s
+   PASS  antenna      1 of 1 items passed, 1617 s
+   PASS  rtl          6 of 6 items passed, 1620 s
+   PASS  bench        16 of 16 items passed, 1622 s
+   PASS  power        4 of 4 items passed, 1646 s
+   PASS  placement    3 of 3 items passed, 1680 s
+   PASS  coverage     3 of 3 items passed, 1682 s
+   PASS  drc          3 of 3 items passed, 1754 s
+   PASS  grid         7 of 7 items passed, 1782 s
+   PASS  macros       11 of 11 items passed, 1825 s
+   PASS  constrained  26 of 26 items passed, 1864 s
+   PASS  clocks       24 of 24 items passed, 1864 s
+   PASS  exceptions   3 of 3 items passed, 1864 s
+   PASS  sdc          33 of 33 items passed, 1864 s
+   PASS  gatesim      24 of 24 items passed, 1895 s
+   PASS  mutants      2 of 2 items passed, 2058 s
+   PASS  ir           2 of 2 items passed, 2082 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 100 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS karri_cmp-140: 31 passed; not applicable: frozen, rebuilt, levels
+
+Released database
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (under ``build/flow/results/ihp-sg13g2/karri_cmp/base/``)
+     - SHA-256
+   * - ``6_final.odb``
+     - ``e52681c005dc9612194402c8ce5e20000c2c5f8ef6cf826900685d4793f22ca2``
+   * - ``6_final.gds``, as written
+     - ``877878132e7541f4dd72c237964161450bbef76802f99d2823adef084a11f5ed``
+   * - ``6_final.gds`` with its header dates zeroed (``make gds-hash``)
+     - ``a7b2396658b27a00a6730e196d01f1e8bba1f1aebf5f0bf4ab2ddffbce9b84ae``
+   * - ``1_2_yosys.v`` (synthesized netlist)
+     - ``ab692684fb79d31e142f410389ad14a4854b61b43b84616b0710bd20b3746743``
+
+Power
+~~~~~
+
+Power at the typical corner, from one ``signoff run --only power`` of each
+workload and grade on v15 within ``make signoff``. Standard cells are the
+total less the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells, 120 MHz (mW)
+     - Clock network, 120 MHz (mW)
+     - Share of full load
+     - Standard cells, 140 MHz (mW)
+     - Share of full load
+   * - full load
+     - 29.903
+     - 10.595
+     - 100%
+     - 34.754
+     - 100%
+   * - idle
+     - 1.700
+     - 1.523
+     - 5.7%
+     - 1.967
+     - 5.7%
+   * - partial load
+     - 15.947
+     - 6.108
+     - 53.3%
+     - 18.496
+     - 53.2%
+
+The limit at full load is 30.4 mW at 120 MHz, 0.50 mW above v15's figure.
+Release 1.2 gave 28.977 mW; the clock path slew repair's repeaters took
+0.70 mW of the difference (v13 to v14, ``runs/clock_slew.rst``).
+
+What changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 140 MHz grade, its constraints and the flow's repair to 7.143 ns;
+  the predictor and the descriptor FIFO restructured without moving a
+  register (``runs/speed_grade.rst``, ``runs/rtl_freeze.rst``).
+* The own check of the grid's DC current density and the full-load power
+  limit in ``make power-ratios`` (``runs/current_density.rst``).
+* The frame start error bench and its fault (``tests/bench/``).
+* The clock path slew repair and ``make clock-slew``
+  (``runs/clock_slew.rst``).
+* The port registers placed again on the global routes after the clock slew
+  repair (``runs/port_skew.rst``).
 
 The earlier tags were recreated in this checkout, which did not carry them,
 as annotated tags on the release commits that this record names: ``v1.0`` on

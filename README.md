@@ -22,7 +22,9 @@ nothing to judge there, and the release runs judge lock and record). The
 own checks and the views' read-back passed, and the target exited 0 after
 9,915 s. Every figure below comes from that run unless its row says
 otherwise; the picture above was drawn from its GDS (`make picture`). The
-release runs and the figures that are not targets are in `runs/release.rst`.
+release runs of both grades on the same database (`signoff run --release`)
+gave SIGNOFF PASS with 31 checks each, lock and record among them. They and
+the figures that are not targets are in `runs/release.rst`.
 
 | Target (specification) | 120 MHz grade (`karri_cmp`) | 140 MHz grade (`karri_cmp-140`) |
 |---|---|---|
@@ -224,8 +226,8 @@ and its benches (`lock`, `design`, `bench`, `coverage`, `mutants`, `faults`),
 the frame start error bench (`make sof-bench`), the flow through global
 placement, `signoff run --early` on the placed database and
 the project's floorplan and scan check. `.ci/run` on a fresh clone of commit
-fdc843e with an empty HOME passed in 13 minutes (788 s) on this machine,
-beside a `make signoff` run.
+a3f8eef with an empty HOME passed in 16 minutes (955 s) on this machine,
+beside the 140 MHz release run.
 
     make signoff
 
@@ -262,6 +264,7 @@ pytest into a virtual environment under `build/`.
 | 1.0 | a1e0480 | `v1.0` | v9 (v10 rebuilt it byte for byte) | first signed-off block |
 | 1.1 | cc31f36 | `v1.1` (annotated) | v11 | power grid and decap, power workloads, reset check |
 | 1.2 | c68dfda | `v1.2` (annotated) | v12 | clock network power recovery |
+| 1.3 | the commit of the tag | `v1.3` (annotated) | v15 | the 140 MHz grade, clock path slew, port registers after the slew repair |
 
 `runs/release.rst` holds the record of each release. It gives the release
 run of `signoff run --release` on the released database with its verdict, the
