@@ -476,7 +476,7 @@ those of 1.1.
 Release 1.3
 -----------
 
-Release 1.3 is the commit that the annotated tag ``v1.3`` names. It signs
+Release 1.3 is commit 9d46505, tagged ``v1.3`` (annotated). It signs
 off one routed database in two speed grades: 120 MHz (``karri_cmp``) and
 140 MHz (``karri_cmp-140``, ``-D grade=-140``, the core clock at 7.143 ns in
 the func mode and nothing else changed).

@@ -264,7 +264,7 @@ pytest into a virtual environment under `build/`.
 | 1.0 | a1e0480 | `v1.0` | v9 (v10 rebuilt it byte for byte) | first signed-off block |
 | 1.1 | cc31f36 | `v1.1` (annotated) | v11 | power grid and decap, power workloads, reset check |
 | 1.2 | c68dfda | `v1.2` (annotated) | v12 | clock network power recovery |
-| 1.3 | the commit of the tag | `v1.3` (annotated) | v15 | the 140 MHz grade, clock path slew, port registers after the slew repair |
+| 1.3 | 9d46505 | `v1.3` (annotated) | v15 | the 140 MHz grade, clock path slew, port registers after the slew repair |
 
 `runs/release.rst` holds the record of each release. It gives the release
 run of `signoff run --release` on the released database with its verdict, the
